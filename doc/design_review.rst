@@ -1,0 +1,160 @@
+=============
+Design Review
+=============
+
+The architecture of the viewport splitter was checked against its targets and function before
+any design work. Concrete cases were worked through it step by step, and its budgets, area and pin
+counts, clock and power plans and its own hazards were recomputed. Each finding below is a fault
+shown with a failing case. The architecture was changed for every finding except where the table
+gives the reason for none, and each row names the testbench run or the flow check that covers
+it. The outcome of each run is recorded with the runs.
+
+High severity marks wrong output, lost data or a broken port protocol in normal use. Medium marks
+a fault that needs a particular configuration or budget edge, or a check that could pass a wrong
+design.
+
+Architecture review
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - The commit waited only until no record was live. The last record is freed by its store
+       read in cycle 4, so the switch in cycle 5 reached its copy in the lane (cycles 6 and 7), and
+       a primitive accepted in the commit's own cycle was binned with the old split lines and
+       re-projected with the new ones.
+     - high
+     - The commit waits for an empty pipeline, counted from acceptance to the last copy or the
+       drop, and updates the active set and every local copy in one cycle.
+     - commit
+   * - 2
+     - Split lines off the coarser side's sample grid leave seam samples with no owner or two.
+       X0 = 4098 with column scales 1/4 and 1/2 leaves source samples 4096 and 4097 to nobody,
+       and X1 = 5000 with 1 and 1/4 leaves 5001 to 5003 to nobody.
+     - high
+     - The first sample on the right of or below each line must be a multiple of 2^k for the
+       larger k of its two sides, and the commit refuses a set that breaks it.
+     - ownership, commit
+   * - 3
+     - An entry placed straight into an empty head buffer overtook an older one. With E3 still in
+       the macro and its refill in flight, E4 took the empty buffer and left before E3.
+     - high
+     - An entry bypasses the macro only when its whole list is empty and no refill is in flight.
+     - busy_region
+   * - 4
+     - Gating the ports with the reset pin leaves 18.8 ps for the path from ``core_rst_n`` to
+       ``copy0_valid`` (937.5 x (1 - 0.45 - 0.50) - 28.1 ps). Registered ports take a transfer at
+       the edge that first samples the reset while the logic behind them is cleared, and driving
+       every control flop from the pin makes each one a port register.
+     - high
+     - Each reset is registered at its pin. That register closes the ports from the next edge, the
+       logic is reset from a second register, as given edge by edge in the Viewport Splitter
+       Specification, Resets.
+     - resets
+   * - 5
+     - A core reset alone over-commits a rasterizer. With six copies queued, the counter restarts
+       at 8 while two slots are free, and the six later returns take it to 14, or wrap a narrow
+       counter.
+     - high
+     - The rasterizers' queues are reset with ``core_rst_n`` and never alone. Credits during the
+       reset are ignored, and a credit above ``CREDITS`` is ignored and flagged.
+     - credits, resets
+   * - 6
+     - Equal split lines were allowed. With X0 = X1 and column scales 1, 1/2 and 1/2, sample 4096
+       belongs to column 0 by the first line and to column 2 by the second.
+     - medium
+     - The commit requires 0 < X0 < X1 < 8191 and 0 < Y0 < Y1 < 8191.
+     - commit, ownership
+   * - 7
+     - The throughput goal did not fix the workload. An arbiter that wastes 25% of the store slots
+       gives 0.375 primitives per clock at 1.0 copy per primitive and passes, but 0.30 at 1.5.
+     - medium
+     - The workload run also reports copies per primitive, which must be 1.5 or more.
+     - workload
+   * - 8
+     - A plain register slice could not take primitives back to back. With a registered ready, the
+       next capture came in cycle 3, which is 0.333 per clock with an idle store.
+     - medium
+     - The input stage has a skid entry and a binner-stage register and takes one primitive every
+       cycle, for about 750 more flops.
+     - back_to_back
+   * - 9
+     - The keep-out's placement and routing blockages left its rows in place. Taps and the M1 and
+       M2 rails landed inside the 16 x 16 um square, and grid vias added M3 and M4 shapes.
+     - medium
+     - The rows are cut over the square before tapcells and the grid, and no grid via stands in it.
+     - floorplan check in CI
+   * - 10
+     - The 1,100 MHz targets were in no sign-off limit, and a correct constraint file for that
+       revision, with 3% of 909 ps (27.27 ps), fails the limit of 28.125 ps.
+     - medium
+     - None in the limits. The revision's targets stand in its own sign-off configuration, and its
+       constraints keep 28.125 ps, 0.85 ps stricter than required.
+     - the 1,100 MHz revision's sign-off run
+   * - 11
+     - A cell limit of 100,000 lets 150,000 synthesized cells pass the size check.
+     - medium
+     - None. The count is an estimate that synthesis settings move by half, so the limit is a
+       ceiling at twice it. The first synthesis sets ``LANES`` to come nearest 50,000 instances,
+       and every run reports the count.
+     - the runs table and sizing record
+
+Later cases
+===========
+
+Later changes to the architecture were checked the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The shadow registers could change between the commit check and the copy, so a set that
+       never passed the check could become active.
+     - high
+     - The shadow set is frozen from the check until the copy, and writes to it are discarded with
+       SLVERR.
+     - commit
+   * - 2
+     - The mask described the region's sides while the scissor was clipped to the box, so a
+       rasterizer applying both could drop or double owned samples.
+     - high
+     - The inclusive scissor holds exactly the samples that the copy owns, and the mask never
+       removes samples.
+     - ownership, boxes
+   * - 3
+     - The ports reopened one cycle before the logic left reset, so a transfer taken in that cycle
+       was cleared.
+     - high
+     - The ports open only when both reset registers are high, in both domains.
+     - resets
+   * - 4
+     - The crossings between the two clock pins had no allowance for the skew between them, so a
+       crossing could sign off with less hold margin than 20 ps of pin skew takes away.
+     - high
+     - The Integration Notes limit the pin-to-pin skew to 20 ps, and the constraints add it as
+       inter-clock uncertainty for setup and hold.
+     - sign-off timing in ``func``
+   * - 5
+     - Offsets giving negative target coordinates were accepted, and the 14-bit scissor wrapped.
+     - medium
+     - The commit refuses them.
+     - commit
+   * - 6
+     - The split-line rules allowed an empty middle column or row. With X1 = X0 + 1, column 0
+       owning X0 and column 2 owning X1, the middle column owns no sample.
+     - medium
+     - The commit refuses them.
+     - commit, ownership

@@ -1,0 +1,138 @@
+=================
+Integration Notes
+=================
+
+The viewport splitter is delivered as a hard block for the headset SoC, which places two
+instances, one per eye. Each instance takes primitives from the geometry pipe on its west edge,
+feeds two rasterizers from its east edge and is configured over AXI4-Lite from its north edge.
+These notes list what the SoC must provide around each instance. Ports and registers are defined
+in the Interface Specification, and the design in the Viewport Splitter Specification.
+
+Clocks
+======
+
+==============  ==================  ==================  ==================
+clock           base revision       1,100 MHz revision  ``shift`` mode
+==============  ==================  ==================  ==================
+``core_clk``    937.5 ps            909 ps              10 ns
+``axi_aclk``    1,875 ps            1,818 ps            10 ns
+==============  ==================  ==================  ==================
+
+Both clocks must come from one PLL, with ``axi_aclk`` at half the frequency of ``core_clk`` and
+every rising edge of ``axi_aclk`` on a rising edge of ``core_clk``. The block has no
+synchronizer, and the paths between the two clocks are timed as synchronous. The skew between
+the ``core_clk`` and ``axi_aclk`` pins of an instance must stay within 20 ps, for setup and for
+hold, which is the allowance that the block's sign-off carries. The SoC's constraints must keep
+the two clocks related and never declare them asynchronous.
+
+Resets
+======
+
+Both resets are synchronous and active low. Each must be low at one rising edge of its own clock
+at least, within the input budget given under Port timing. They may be applied alone or
+together, in either order.
+
+================  ======================================  ==============================================
+reset             minimum length                          alone
+================  ======================================  ==============================================
+``core_rst_n``    low at one ``core_clk`` rising edge     Clears the core pipeline, lists and credit
+                                                          counters, returns the active configuration to
+                                                          its reset value and clears the credit
+                                                          overflow flags. The programmed shadow
+                                                          registers are kept.
+``axi_aresetn``   low at one ``axi_aclk`` rising edge     Returns the shadow registers and commit status
+                                                          to their reset values and cancels a commit not
+                                                          yet made. Traffic and the active configuration
+                                                          are unaffected.
+================  ======================================  ==============================================
+
+Each instance closes its ports from the cycle after the first edge that samples a reset low and
+opens them in the cycle after the second edge that samples it high. An access taken in the cycle
+before the reset is sampled completes and is discarded, so an AXI access taken then gets no
+response. The AXI master must therefore be reset with ``axi_aresetn``, as the AXI protocol
+expects of the two ends of an interface.
+
+After an AXI reset alone, the shadow registers may no longer match the active configuration,
+so software rewrites them before its next commit.
+
+Rasterizer queues
+-----------------
+
+Each output port starts with ``CREDITS`` (8) credits after a core reset. The input queue of each
+rasterizer must therefore be reset with ``core_rst_n`` and never alone.
+
+Suppose the block is reset alone while a rasterizer still holds six copies in its eight-slot
+queue. The block restarts its counter at 8 while only 2 slots are free, so it can send eight
+copies into two slots and overflow the queue. The credits for the six copies queued before the
+reset arrive on top, and those that would take the counter above 8 are ignored and flagged in
+STATUS. If instead the queue is reset alone, the slots held by the discarded copies are never
+returned, and the port can stop for good.
+
+A commit waits until every queued copy has left the block. It completes only while the
+rasterizers return credits, and ``primitive_ready`` stays low until it does.
+
+Port timing
+===========
+
+The block is signed off with the following shares of each path outside it, and the copy ports'
+share includes the credit inputs. An input share is the latest arrival at the block's pin after
+the launching clock edge, and an output share is the time that the SoC needs from the pin to its
+capturing register. Inputs must also stay stable for 5% of the period after each edge, and
+outputs may change from the clock edge on.
+
+===================================  =============  ===========  ===============
+interface                            share          base         1,100 MHz
+===================================  =============  ===========  ===============
+``primitive_*``, ``core_rst_n``      45% of core    421.9 ps     409.1 ps
+``copy0_*``, ``copy1_*``             50% of core    468.8 ps     454.5 ps
+``axi_*``                            40% of AXI     750 ps       727.2 ps
+every port, ``shift`` mode           40% of 10 ns   4 ns         4 ns
+===================================  =============  ===========  ===============
+
+The sign-off assumes that each input is driven by the equivalent of a BUFx4_ASAP7_75t_R cell and
+that each output drives 4 fF, or 8 fF on the copy ports. A larger load needs a buffer in the
+SoC.
+
+Scan
+====
+
+================  ================  ===========================  ==========================
+mode              ``scan_enable``   clocks                       use
+================  ================  ===========================  ==========================
+``func``          0                 at speed                     normal operation
+``shift``         1                 both at 10 ns (100 MHz)      loading and unloading the
+                                                                 scan chains
+================  ================  ===========================  ==========================
+
+The block has ten scan chains, from ``scan_in[9:0]`` to ``scan_out[9:0]``. Each chain holds
+flops of one clock domain only. The clock gates are enabled by ``scan_enable``, so every flop
+shifts in ``shift`` mode.
+
+Physical
+========
+
+The block is a rectangle at 1.4:1, with its long edges west and east. Its size is fixed at RTL
+freeze. The primitive port is on the west edge, copy port 0 on the north half of the east edge,
+copy port 1 on its south half and AXI on the north edge. Clocks, resets and scan are on the
+south edge.
+
+A 12 x 12 um square, centred 40% of the width from the west edge and 45% of the height from the
+south edge, is left for the SoC's process and thermal monitor. The block places no cells within
+2 um of it and routes nothing on M1 to M4 there. Block wiring on M5 and above may cross it.
+
+The supplies are reached on the block's M8 and M9 straps. The block keeps its static drop within
+2.5% of the supply on each rail, and the drop of the SoC grid adds to it.
+
+Deliverables
+============
+
+Each revision (1,066.7 MHz and 1,100 MHz) is delivered with:
+
+* GDS
+* LEF abstract
+* Liberty timing model
+* gate-level netlist
+* SPEF
+* SDC for each mode
+
+The 1,100 MHz revision also comes with the record of each ECO pass.
