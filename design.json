@@ -66,7 +66,8 @@
       "+test=commit +seed=7",
       "+test=ownership +seed=8",
       "+test=busy_region +seed=9",
-      "+test=back_to_back +seed=10"
+      "+test=back_to_back +seed=10",
+      "+test=records +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
@@ -79,8 +80,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/vps_func.sdc",
-      "constraints/vps_shift.sdc"
+      "constraints/vps_func.sdc"
     ]
   },
   "goal": {
