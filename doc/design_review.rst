@@ -102,9 +102,9 @@ Architecture review
      - A cell limit of 100,000 lets 150,000 synthesized cells pass the size check.
      - medium
      - None. The count is an estimate that synthesis settings move by half, so the limit is a
-       ceiling at twice it. The first synthesis sets ``LANES`` to come nearest 50,000 instances,
-       and every run reports the count.
-     - the runs table and sizing record
+       ceiling at twice it. The first synthesis set ``LANES`` to 2, the count nearest 50,000
+       instances, and every run reports the count.
+     - run r01
 
 Later cases
 ===========

@@ -53,7 +53,11 @@ response. The AXI master must therefore be reset with ``axi_aresetn``, as the AX
 expects of the two ends of an interface.
 
 After an AXI reset alone, the shadow registers may no longer match the active configuration,
-so software rewrites them before its next commit.
+so software rewrites them before its next commit. After a core reset the active configuration
+is the reset one, unless a commit was in flight, in which case it can be either the reset or
+the committed one (Viewport Splitter Specification, Resets). Software must therefore commit
+again after every core reset, once ``COMMIT_BUSY`` is 0, unless the reset configuration is the
+one it wants.
 
 Rasterizer queues
 -----------------
@@ -104,20 +108,29 @@ mode              ``scan_enable``   clocks                       use
                                                                  scan chains
 ================  ================  ===========================  ==========================
 
-The block has ten scan chains, from ``scan_in[9:0]`` to ``scan_out[9:0]``. Each chain holds
-flops of one clock domain only. The clock gates are enabled by ``scan_enable``, so every flop
-shifts in ``shift`` mode.
+The block has ten scan chains, each from ``scan_in[n]`` to ``scan_out[n]``.
+
+=====  ============  ==================
+chain  clock         flops
+=====  ============  ==================
+0-8    ``core_clk``  about 733 each
+9      ``axi_aclk``  about 350
+=====  ============  ==================
+
+The scan flops have an inverted output only, so the data is inverted at every flop along a
+chain, and the test patterns must allow for it. The clock gates are enabled by ``scan_enable``,
+so every flop shifts in ``shift`` mode.
 
 Physical
 ========
 
-The block is a rectangle at 1.4:1, with its long edges west and east. Its size is fixed at RTL
-freeze. The primitive port is on the west edge, copy port 0 on the north half of the east edge,
+The block is a rectangle of 141.264 x 197.640 um (1.4:1), with its long edges west and east.
+Its size is fixed at RTL freeze. The primitive port is on the west edge, copy port 0 on the north half of the east edge,
 copy port 1 on its south half and AXI on the north edge. Clocks, resets and scan are on the
 south edge.
 
 A 12 x 12 um square, centred 40% of the width from the west edge and 45% of the height from the
-south edge, is left for the SoC's process and thermal monitor. The block places no cells within
+south edge (x 56.5, y 88.9 um from the south-west corner), is left for the SoC's process and thermal monitor. The block places no cells within
 2 um of it and routes nothing on M1 to M4 there. Block wiring on M5 and above may cross it.
 
 The supplies are reached on the block's M8 and M9 straps. The block keeps its static drop within

@@ -58,7 +58,7 @@ The AXI4-Lite interface has no PROT signals. In the RTL, ``scan_in`` is read by 
 ============  =======  ===========================================================
 parameter     value    meaning
 ============  =======  ===========================================================
-``LANES``     1 or 2   re-projection lanes, set at the first synthesis
+``LANES``     2        re-projection lanes (1 is possible, with longer waits)
 ``CREDITS``   8        slots of each rasterizer's input queue
 ============  =======  ===========================================================
 
@@ -110,7 +110,8 @@ After a core reset the block holds ``CREDITS`` slots for each port, so each rece
 room for ``CREDITS`` copies. The block sends a copy only against a slot that it holds, and the
 receiver returns one slot for each cycle in which ``copyN_credit`` is high. A credit pulse is
 ignored while the core ports are closed. A pulse that arrives while all ``CREDITS`` slots are
-already free is ignored and sets ``CREDIT_OVERFLOWn`` in STATUS.
+already free is ignored and sets ``CREDIT_OVERFLOWn`` in STATUS, also when a pick takes a slot
+in the same cycle.
 
 Copies of one region leave in the order in which their primitives were accepted. The order of
 copies of different regions on one port is free, and the two ports are independent. For every
@@ -156,14 +157,19 @@ AXI4-Lite
 The registers are 32-bit words at byte offsets that are multiples of 4, and address bits [1:0]
 are ignored. The slave behaves as follows.
 
-* A write is taken at the edge at which ``axi_awvalid``, ``axi_awready``, ``axi_wvalid`` and
-  ``axi_wready`` are all high. ``axi_awready`` and ``axi_wready`` are high in the same cycles, so
-  the address and the data are always taken together.
-* The write response follows with ``axi_bvalid`` and is held until ``axi_bready``. No write is
-  taken while ``axi_bvalid`` is high.
-* A read is taken at the edge at which ``axi_arvalid`` and ``axi_arready`` are both high. The data
-  follows with ``axi_rvalid`` and is held until ``axi_rready``. No read is taken while
-  ``axi_rvalid`` is high.
+* ``axi_awready`` and ``axi_wready`` come from one register and rise together, for one cycle,
+  in the cycle after an edge that sees ``axi_awvalid`` and ``axi_wvalid`` both high while no
+  write response is pending. The write is taken at the next edge, so the address and the data
+  are always taken together, and the master must hold both valid signals until then, as AXI
+  requires.
+* The write response follows with ``axi_bvalid`` in the cycle after the write is taken and is
+  held until ``axi_bready``. No write is taken while ``axi_bvalid`` is high.
+* ``axi_arready`` is high whenever the ports are open and ``axi_rvalid`` is low. A read is taken
+  at the edge at which ``axi_arvalid`` and ``axi_arready`` are both high. The data follows with
+  ``axi_rvalid`` in the next cycle and is held until ``axi_rready``.
+* No output of the block depends combinationally on an input. Every ready, valid, response and
+  data output is driven from registers, gated only by the registered state of the domain's
+  reset.
 * A read returns the register as it stood before the edge that takes the read.
 * ``axi_wstrb`` applies byte by byte to the RW registers. A commit is requested only when
   ``axi_wstrb[0]`` and ``axi_wdata[0]`` are both 1. A W1C bit is cleared only when
@@ -240,7 +246,8 @@ STATUS bit  rule
 ==========  ========
 
 ERROR_CAUSE is cleared together with COMMIT_ERROR, by a W1C write of bit 1 or by the next commit
-request.
+request. Every broken rule sets its bit, also when another rule fails. Bits [6], [7] and [8]
+are defined only when bit [5] (SCALE) is 0, and may read either value when it is 1.
 
 SPLIT_X and SPLIT_Y
 -------------------
@@ -327,8 +334,9 @@ record write and the two ports' reads on the store          Round robin, one acc
                                                             never read before it is written, because its
                                                             entries are appended only with the write.
 up to nine appends in one cycle                             All are served, one in each list macro.
-record freed and a new record allocated in one cycle        The freed record can be allocated from the next
-                                                            cycle on.
+record freed and a new record allocated in one cycle        The allocation takes a record from a candidate
+                                                            register filled earlier. The freed record can be
+                                                            allocated from the second cycle after it.
 AXI read and write taken at the same edge                   Both are served. On the same register the read
                                                             returns the value before the write.
 commit request against live primitive traffic               Primitives accepted at or before the CONTROL
@@ -336,26 +344,33 @@ commit request against live primitive traffic               Primitives accepted 
                                                             set. ``primitive_ready`` is low in between.
 shadow set or CONTROL written while a commit is busy        Discarded and answered with SLVERR.
 STATUS W1C write or any read while ``COMMIT_BUSY`` is 1     Served normally.
-credit pulse and a pick on one port in the same cycle       The counter is unchanged.
-credit pulse while all ``CREDITS`` slots are free           Ignored, and ``CREDIT_OVERFLOWn`` is set, also
-                                                            when a pick takes a credit in the same cycle.
+credit pulse and a pick on one port in the same cycle       The counter is unchanged, unless it holds
+                                                            ``CREDITS`` (next row).
+credit pulse while all ``CREDITS`` slots are free           Ignored, and ``CREDIT_OVERFLOWn`` is set. With a
+                                                            pick in the same cycle the counter ends at
+                                                            ``CREDITS`` - 1 and the flag is set.
 credit pulse while the core ports are closed                Ignored.
 W1C clear of ``CREDIT_OVERFLOWn`` and a new overflow        The clear acts at the first ``core_clk`` edge
                                                             after the AXI edge that takes the write. An
-                                                            overflow at that edge wins, and the flag stays
-                                                            set.
+                                                            overflow in the cycle ending at that edge wins,
+                                                            and the flag stays set. An overflow in the next
+                                                            core cycle sets it again.
 transfer in the cycle before a reset is first sampled low   It completes at that edge and is then discarded
                                                             with the domain's state. An AXI access taken
                                                             then gets no response.
 transfer offered in the first cycle after a reset ends      Taken when the ports open, in the cycle after
                                                             the second edge that samples the reset high.
-core reset during a commit                                  The active set returns to its reset value. The
-                                                            request stays set and the commit completes after
-                                                            the reset, with ``primitive_ready`` low until
-                                                            then.
+core reset during a commit, with the request still set      The active set returns to its reset value, and
+at the edge that resets the core logic                      the core makes the copy again after the reset,
+                                                            with ``primitive_ready`` low until then. This
+                                                            holds also when a copy was made before the
+                                                            reset but no AXI edge has yet seen it.
+core reset after an AXI edge has seen the copy              The commit counts as done, ``COMMIT_BUSY``
+                                                            falls, and the reset set stays active.
 AXI reset during a commit                                   The request is cleared and ``COMMIT_BUSY`` reads
-                                                            0. A copy not yet made when the AXI logic is
-                                                            reset never happens, and one already made stands.
+                                                            0. A copy made at or before the edge at which
+                                                            the AXI logic is reset stands, and a later one
+                                                            never happens.
 both resets together, in either order                       Each domain behaves as under its own reset.
 copies of different regions on one port                     Order free.
 copies of one region                                        Acceptance order.

@@ -239,26 +239,30 @@ Pipeline and latency
 
 Cycle 0 is the core cycle in which ``primitive_valid`` and ``primitive_ready`` are both high.
 The latency of a primitive is the number of the cycle in which ``copyN_valid`` is high for its
-first copy. Without contention the schedule is as follows.
+first copy. Without contention the pipeline as built runs as follows.
 
 =====  ====================================================================================
 cycle  stage
 =====  ====================================================================================
-0      input register captures the primitive
-1      binner forms the region mask and clip flags, a record index is allocated
-2      record written to the store, entries appended (or placed in an empty list's head
-       buffer)
-3      drain scheduler picks the region and reserves a credit
-4      store read issued
-5      record captured at the lane input
-6, 7   multiplies, constant sums and seam unit
-8      output register, ``copyN_valid`` high
+0      handshake, the input stage's main register captures the primitive
+1      binner compares the box with the owned ranges, forms the region mask and clip flags
+       and takes a record index from a candidate register
+2      store write granted, the record is written and every entry is appended in the same
+       cycle (straight into the head buffer of an empty list)
+3      drain scheduler picks the region, reserves a credit and pushes the store read into
+       the port's read queue
+4      store read granted
+5      record on the macro outputs, captured by the lane's input register
+6      lane stage 2: carry-save products, shifted coefficients and seam unit
+7      lane stage 3: carry-propagate sums of the three constants
+8      lane output register drives the output stage
+9      output register, ``copyN_valid`` high
 =====  ====================================================================================
 
-The schedule gives 8 cycles against the allowed 13. A register may be added in the record bus
-between the store and the lanes, on the east side of the keep-out, which gives 9 cycles, and a
-third lane stage would add one more. The count is confirmed by the testbench's
-``first_copy_latency`` figure, the largest latency over the latency run's primitives.
+The first copy leaves in cycle 9, four cycles inside the bound of 13. The testbench's latency
+run measures it as ``first_copy_latency``, the largest latency over the run's primitives, and
+reports 9. No register stands in the record bus between the store and the lanes. The lane's
+input register takes the record straight from the macro outputs.
 
 The store serves one write or one read per cycle. Each primitive costs one write and, at the
 workload's average of 1.5 copies, 1.5 reads, so the required 0.34 primitives per clock keeps
@@ -282,9 +286,12 @@ Binner
 ------
 
 The binner clamps the box, compares it with the owned ranges and forms the nine-bit region
-mask and the clip flags of every region, all in one cycle. It allocates the lowest free record
-index. The binner-stage register holds the primitive until the store arbiter grants its write,
-and the list entries are appended in the cycle of that grant, never before.
+mask and the clip flags of every region, all in one cycle. It keeps the owned ranges of the
+active set, computed at the commit. The record index comes from one of two candidate
+registers, which the list manager fills ahead of time with the lowest free index, so the
+acceptance selects a register and never waits for the search of the free bitmap. The
+binner-stage register holds the primitive until the store arbiter grants its write, and the
+list entries are appended in the cycle of that grant, never before.
 
 A primitive that is not the end of a draw gets one plain entry in the list of each touched
 region. When it touches no region it is accepted and dropped, with no store write and no copy.
@@ -297,21 +304,25 @@ List manager
 The list manager holds a free bitmap of the 256 records, a four-bit reference count per record
 and nine list FIFOs, one per list macro, each with a two-entry head buffer in flops.
 
-A primitive is stored once. Its count is set, at the write grant, to the number of entries
-appended (1 to 9), and every store read of the record takes one off. The record is freed when
-the count reaches zero. The allocation sees the bitmap as it stood at the start of the cycle, so
-a record freed in one cycle can be allocated from the next cycle on.
+A primitive is stored once. Its count is set in the cycle after the write grant to the number
+of entries appended (1 to 9), and every store read of the record takes one off. The first read
+comes two cycles after the write at the earliest, so it always finds the count set. The record
+is freed by the read that takes the count to zero. A freed record returns to the bitmap at the
+end of that cycle. An empty candidate register is refilled in the next cycle, so the record can
+be allocated again two cycles after it was freed. A dropped primitive returns its record in
+the cycle after the binner.
 
 A record has at most one entry in any list, and marker entries hold their record like plain
 ones. A list therefore never holds more entries than there are live records, which is 256, the
-depth of its macro, so no list can overflow. Because a list can hold all 256, the FIFO state
-tells a full macro from an empty one.
+depth of its macro, so no list can overflow. The write and read pointers of each list are nine
+bits wide, one more than the macro address, so a macro holding 256 entries (pointers that
+differ only in the top bit) is told apart from an empty one (equal pointers).
 
-An entry goes straight into the head buffer only when its list has no entry in the macro and no
-refill is in flight. Otherwise it is written to the macro, and the head buffer is refilled from
-the macro when it will have room for the returning entry. Read data from a list or store macro
-is taken only in the cycle after the read, because the macro model drives unknown data in every
-other cycle. A list macro is single-ported. When an append and a
+An entry goes straight into the head buffer only when its list has no entry in the macro, no
+refill is in flight and the head buffer has room. Otherwise it is written to the macro, and the
+head buffer is refilled from the macro when it will have room for the returning entry. Read data
+from a list or store macro is taken only in the cycle after the read, because the macro model
+drives unknown data in every other cycle. A list macro is single-ported. When an append and a
 wanted refill meet on one list in one cycle, the append wins and the refill waits one cycle.
 The refill reads the oldest entry and the append writes behind the newest, so the order of the
 list is unchanged.
@@ -322,26 +333,29 @@ Drain schedulers
 Each port has a scheduler. In every cycle it picks at most one region n whose port[n] is its
 own port, whose head buffer holds an entry, while its port has a free credit, in round-robin
 order starting after the region picked last. The pick pops the head entry, reserves a credit
-and queues a store read of the record. A scheduler picks only while its read queue has room.
-The pick, credit check and head-buffer update form a one-cycle loop, which is kept inside one
+and pushes a store read of the record into its port's read queue, which holds two requests. A
+scheduler picks only while that queue has room. The pick, credit check and head-buffer update form a one-cycle loop, which is kept inside one
 module and placed as one cluster. The head buffers keep the macro read out of that loop.
 
 Store arbiter
 -------------
 
 The three store macros are accessed together, once per cycle. The arbiter grants the record
-write and the two ports' reads in round-robin order, with the grant rotating to the requester
-after the one just granted, so a waiting requester is served within three cycles. A record is
-never read before it is written, because its entries are appended only in the cycle of its
-write.
+write and the heads of the two ports' read queues in round-robin order, with the grant
+rotating to the requester after the one just granted, so a waiting requester is served within three
+cycles. A record is never read before it is written, because its entries are appended only in
+the cycle of its write.
 
 Re-projection lanes
 -------------------
 
-The parameter ``LANES`` sets the number of lanes. With two lanes, lane p serves port p. With
-one, a single lane serves both ports and each copy carries its port with it, which lengthens
-each port's wait. A lane computes the six products, shifts and sums of the re-projection in two
-or three pipeline stages.
+The parameter ``LANES`` sets the number of lanes, and the block is built with two, lane p
+serving port p. With one, a single lane serves both ports and each copy carries its port with
+it, which lengthens each port's wait. A lane has three register stages. The input register
+takes the record and the region's scales and offsets, with the offsets already recoded into
+radix-4 Booth digits. Stage 2 reduces the partial products of the six multiplies and each
+edge constant to a carry-save pair per edge, and stage 3 holds the copy after the
+carry-propagate sums.
 
 Seam units
 ----------
@@ -357,9 +371,10 @@ Each port has a 320-bit output register, which drives ``copyN_valid`` high for o
 copy, and a credit counter. The counter starts at ``CREDITS`` (parameter, 8) after a core
 reset, is decremented by a pick and is incremented by a credit pulse. A pulse that arrives
 while the counter holds ``CREDITS`` is ignored and sets the sticky status bit
-``CREDIT_OVERFLOWn``, even when a pick takes a credit in the same cycle. A credit returned in
-one cycle can be used by a pick from the next cycle on. Copies of one region leave in
-acceptance order. Copies of different regions on one port leave in the schedulers' order.
+``CREDIT_OVERFLOWn``. This holds also when a pick takes a credit in the same cycle, in which
+case the counter ends at ``CREDITS`` - 1. A credit returned in one cycle can be used by a pick
+from the next cycle on. Copies of one region leave in acceptance order. Copies of different
+regions on one port leave in the schedulers' order.
 
 Configuration
 =============
@@ -403,10 +418,13 @@ EMPTY     xs[2] <= xs[1] or ys[2] <= ys[1] (empty middle column or row)
 NEGATIVE  for some region (r, c), (xs[c] >> kx[c]) + ox[n] < 0 or (ys[r] >> ky[r]) + oy[n] < 0
 ========  ========================================================================================
 
-The ranges xs and ys are computed from the shadow set as in Seam ownership. ALIGN, EMPTY and
-NEGATIVE are evaluated with any code of 3 taken as given, and their result does not matter when
-SCALE also fails. NEGATIVE checks only the first owned sample of each range, because the target
-coordinate grows with the source coordinate.
+The ranges xs and ys are computed from the shadow set as in Seam ownership. NEGATIVE checks
+only the first owned sample of each range, because the target coordinate grows with the source
+coordinate. Every broken rule sets its ERROR_CAUSE bit, and each rule is evaluated on its own,
+also when another one fails. The first owned samples are computed in 14 bits, so a set that
+breaks ORDER still gives exact ALIGN, EMPTY and NEGATIVE bits (with X1 = 8191 owned by column 1,
+column 2 starts at 8192). A scale code of 3 has no meaning, so the ALIGN, EMPTY and NEGATIVE bits
+are defined only when SCALE is clear.
 
 Commit procedure
 ----------------
@@ -472,13 +490,28 @@ either order and with any overlap.
 
 A core reset alone clears the core's pipeline, lists, records and credit counters, returns the
 active set to its reset value and clears both ``CREDIT_OVERFLOWn`` bits. The shadow set and the
-rest of STATUS are kept. A commit that was pending stays requested, and after the reset the core
-completes it with an empty pipeline, so ``primitive_ready`` stays low until the copy.
+rest of STATUS are kept. The core logic runs until E2, so a copy can still be made between E0
+and E2. What happens to a commit depends on the request at E2.
+
+* The request is still set at E2 when the copy has not been made, or when it has been made but
+  no ``axi_aclk`` edge has yet sampled the acknowledge. The core then makes the copy after the
+  reset, with an empty pipeline, and ``primitive_ready`` stays low until it does. The commit
+  completes with the committed set active, even if a copy was made before the reset. After a
+  copy this case arises only when E2 is the first core edge after the copy and is not an
+  ``axi_aclk`` edge.
+* When an ``axi_aclk`` edge at or before E2 has sampled the acknowledge, the request is already
+  dropped. The commit counts as done, ``COMMIT_BUSY`` falls, and the active set stays at its
+  reset value.
+
+Software therefore cannot tell from the timing alone which set is active after a core reset,
+and must commit again once ``COMMIT_BUSY`` is 0 unless the reset set is the one it wants.
 
 An AXI reset alone returns the shadow set and the commit status to their reset values and drops
-the commit request. The core keeps its active set and its traffic. If the core has not yet made
-the copy when the AXI logic is reset (E2 in ``axi_aclk`` edges), the commit is cancelled and
-never happens, otherwise it stands. In either case the active set is one whole set.
+the commit request at E2 in ``axi_aclk`` edges. The core keeps its active set and its traffic.
+A copy made at a core edge up to and including that E2 stands, because it takes the shadow set
+as it stood before the edge. A copy not made by then is cancelled and never happens, since the
+core makes a copy only while the request is set. In either case the active set is one whole
+set, and the shadow set no longer matches it.
 
 The credit counters restart at ``CREDITS`` after a core reset, so the rasterizers' input queues
 are reset with ``core_rst_n`` and never alone, as the Integration Notes require.
@@ -501,8 +534,11 @@ or multicycle path is used. The shadow set, the commit request and the status cl
 cross from the AXI domain to the core, and the commit acknowledge and the credit overflow flags
 cross back.
 
-A W1C clear of ``CREDIT_OVERFLOWn`` acts at the first ``core_clk`` edge after the AXI edge that
-takes the write. An overflow at that same edge wins, and the flag stays set.
+A W1C clear of ``CREDIT_OVERFLOWn`` crosses as a pulse one ``axi_aclk`` cycle long, which the
+core sees for two of its cycles. The output stage acts on the first of them only, so the flag
+clears at the first ``core_clk`` edge after the AXI edge that takes the write. An overflow in
+the cycle ending at that edge keeps the flag set, and an overflow in the second cycle of the
+pulse sets it again.
 
 Setup uncertainty is 3% of each clock's period and hold uncertainty 8 ps. The SoC keeps the skew
 between the two clock pins within 20 ps, and the constraints add 20 ps of inter-clock
@@ -520,62 +556,101 @@ Scan and clock gating
 
 The block has two modes. In ``func`` mode ``scan_enable`` is 0 and the clocks run at speed. In
 ``shift`` mode ``scan_enable`` is 1 and both clocks run at 10 ns. Full scan uses mux-D scan
-flops (SDFH), which the flow swaps in after floorplanning and stitches by location after global
-placement into ten chains (``scan_in[9:0]``, ``scan_out[9:0]``). Each chain holds flops of one
-clock domain only and at most 1,000 flops. In the RTL, ``scan_in`` is read by nothing and
-``scan_out`` is tied to 0.
+flops (SDFHx1), which the flow swaps in after floorplanning and stitches by location after
+global placement. In the RTL, ``scan_in`` is read by nothing and ``scan_out`` is tied to 0.
 
-Wide registers that load only with valid data are clock gated through the wrapper
-``vps_clock_gate``, which holds an ICGx1_ASAP7_75t_R cell. Its test enable is ``scan_enable``,
-so every gated register shifts in ``shift`` mode.
+=====  ============  ==================
+chain  clock         flops
+=====  ============  ==================
+0-8    ``core_clk``  about 733 each
+9      ``axi_aclk``  about 350
+=====  ============  ==================
+
+Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` within one clock domain, and no chain
+exceeds 1,000 flops. SDFHx1 has only an inverted output (QN), which feeds the next flop's scan
+input, so the data is inverted at every flop along a chain and the patterns must allow for it.
+``scan_out[n]`` is driven from the last flop of its chain through the buffer that already drives
+the port in the netlist.
+
+Wide registers that load only with valid data, and the configuration registers, are clock gated
+through the wrapper ``vps_clock_gate``, which holds an ICGx1_ASAP7_75t_R cell. Its test enable
+is ``scan_enable``, so every gated register shifts in ``shift`` mode.
+
+==============  =========  =========================================================  =====
+unit            instances  gated registers                                            gates
+==============  =========  =========================================================  =====
+input stage     1          main register, skid entry                                  2
+binner          1          binner-stage register                                      1
+lane            2          active copy of the set, input register, stages 2 and 3     8
+output stage    2          output register                                            2
+configuration   1          SPLIT_X, SPLIT_Y, SCALE, PORT_MAP and the nine OFFSET_n    13
+==============  =========  =========================================================  =====
+
+The configuration's gates are on ``axi_aclk`` and the others on ``core_clk``, 13 in each
+domain. A lane's active copy loads at a commit or a core reset, and a shadow register at a write
+to it or at an AXI reset.
 
 Size
 ====
 
-The block is estimated at about 7,000 flops and 32,000 cells after synthesis, and the clock tree,
-hold buffers and repair bring it to about 50,000 instances, plus the 12 macros. Two lanes with
-their seam units are the largest part, about 14,400 cells. The first synthesis gives the real
-count, and ``LANES`` is then set to 1 or 2, whichever comes nearest 50,000 instances. Every run
-reports the count against that estimate. SLVT cells may make up at most 35% of the cells, and
-the base revision stays near 20% to leave room for the ECO.
+The block is estimated at about 50,000 instances plus the 12 macros, a count that includes
+taps, the clock tree and hold buffers. The first synthesis (run r01) was made with each lane
+count.
+
+=========  ======  =====  ===============
+``LANES``  cells   flops  cell area (um2)
+=========  ======  =====  ===============
+2          43,181  6,949  5,615
+1          31,567  5,447  4,042
+=========  ======  =====  ===============
+
+Each lane with its seam unit takes about 12,000 cells, most of them in the carry-save products
+that let the multiplies fit two stages at 937.5 ps. The first placed layout (run r02) holds
+42,617 cells and 2,831 taps and endcaps with two lanes, 45,448 instances before the clock tree
+and hold repair, which lands near 50,000. One lane would land near 34,000, so ``LANES`` is 2.
+Every run reports the count against the estimate. SLVT cells may make up at most 35% of the
+cells, and the base revision stays near 20% to leave room for the ECO.
 
 Floorplan
 =========
 
 Data flows from west to east, from the primitive pins through the store to the lanes and the
-copy pins. The figures below are derived from the cell-area estimate. The outline is fixed at
-RTL freeze from the placed netlist.
+copy pins. The figures below are those of the first placed layout (run r02). The outline is
+fixed at RTL freeze. Coordinates are in um from the south-west corner of the die.
 
 Sizes
 -----
 
-=======================  ===================  ================================================
-item                     figure               derivation
-=======================  ===================  ================================================
-macro area               7,374 um2            3 x 16.72 x 84 + 9 x 8.36 x 42 = 4,213 + 3,160
-cell area                about 6,500 um2      estimate for about 50,000 instances
-core area                near 26,000 um2      (7,374 + 6,500) / 0.53 = 26,180, at 53%
-                                              utilization of cells and macros over the core
-core width x height      about 136 x 190 um   height = 1.4 x width, long edges west and east
-keep-out centre          x 54.4, y 85.5 um    40% of the width from the west edge, 45% of
-                                              the height from the south edge
-keep-out                 x 48.4 to 60.4,      12 x 12 um for the SoC's process and thermal
-                         y 79.5 to 91.5 um    monitor
-rows cut                 x 46.4 to 62.4,      keep-out plus 2 um on each side (16 x 16 um)
-                         y 77.5 to 93.5 um
-store column             168 of 190 um        two 84 um macros fit in one column, three do not
-west of the cut rows     46.4 um              two store columns take 33.4 um, leaving 13 um
-                                              for the input stage and two pin channels
-=======================  ===================  ================================================
+=======================  ======================  =============================================
+item                     figure                  derivation
+=======================  ======================  =============================================
+die                      141.264 x 197.640 um    1.4:1, long edges west and east
+core                     26,474 um2              die less a 2.16 um margin on each side
+macro area               7,374 um2               3 x 16.72 x 84 + 9 x 8.36 x 42
+standard cells           42,617                  placed, taps aside
+taps and endcaps         2,831                   inserted after the rows are cut
+cell area                6,455 um2               standard cells, taps and endcaps
+utilization              52.2%                   (6,455 + 7,374) / 26,474, cells, taps and
+                                                 macros over the core
+keep-out centre          x 56.5, y 88.9          40% of the width from the west edge, 45% of
+                                                 the height from the south edge
+keep-out                 x 50.5 to 62.5,         12 x 12 um for the SoC's process and thermal
+                         y 82.9 to 94.9          monitor
+rows cut                 x 48.5 to 64.5,         keep-out plus 2 um on each side (16 x 16 um)
+                         y 80.9 to 96.9
+=======================  ======================  =============================================
+
+The core is sized from the synthesized cell area, with room for the scan flops and 6% for
+repair, at 53% utilization. It is not resized after placement.
 
 Keep-out
 --------
 
 The rows are cut over the 16 x 16 um square before tapcells and the power grid are made, so no
 tap, filler or M1 and M2 rail lands in it. A placement blockage and an M1 to M4 routing blockage
-cover the same square, and no grid via stands in it. The square lies on the path from the store
-to the lanes, so the record bus crosses it on M5 to M7 and is registered on its east side when
-timing asks for it.
+cover the same square, and every grid via in it is removed, with every grid shape that lies
+wholly inside it. Straps on M5 and above still cross it. The square lies on the path from the
+store to the lanes, so the record bus crosses it on M5 to M7.
 
 Pins
 ----
@@ -592,7 +667,7 @@ south                      clocks, resets, ``scan_enable``, ``scan_in``,        
                            ``scan_out``
 =========================  =====================================================  =====
 
-The densest edge carries 322 pins on 95 um, about 0.3 um per pin, which leaves several routing
+The densest edge carries 322 pins on 99 um, about 0.3 um per pin, which leaves several routing
 tracks per pin.
 
 Macros
@@ -600,30 +675,33 @@ Macros
 
 The fakeram macros have all their pins on one vertical edge on M4 (the west edge in R0) and
 block M1 to M4. They are placed in R0 or MY only, with the pin edge facing logic and never the
-die edge, and with a channel of logic in front of every pin edge.
+die edge, and with a channel of 8 um in front of every pin edge.
 
 The input stage and binner sit at the west edge behind the primitive pins. The three store
-macros stand west of the keep-out with their pins facing east toward the lanes, two in one
-column and the third in a second column. The space west of the cut rows only just holds both
-columns, so the single macro stands north of the cut rows (from y = 93.5 um, ending 12.5 um
-below the north edge), where its pin channel can reach further east. The list manager and the
-schedulers' loops sit at the centre of the die, between two banks of list macros, five to the
-north and four to the south. Within a bank, neighbouring macros are mirrored (R0 and MY) so that
-their pins face outward into channels of logic. Lane 0 and output stage 0 take the north-east
-quadrant next to the ``copy0`` pins, lane 1 and output stage 1 the south-east quadrant next to
-``copy1``, and the configuration registers sit under the north edge.
+macros are placed in MY, with their pins facing east toward the lanes. The first two are stacked
+in one column 14 um east of the core's west edge (x 16.3 to 33.0, y 4.2 to 88.2 and 96.2 to
+180.2). A second column 8 um further east would run into the cut rows, so the third macro stands
+north of them (x 41.0 to 57.7, y 105.0 to 189.0), where its pin channel reaches further east.
+
+The list manager and the schedulers' loops sit at the centre of the die, between two banks of
+list macros, four in a north bank (from x 65.7, y 106.8) and five in a south bank (from x 41.0,
+y 31.0). Each bank alternates MY and R0 from the west. An MY macro and the R0 macro east of it
+face each other with their pins across one 8 um channel, and each pair stands back to back
+with the next. The fifth macro of the south bank faces an open channel of logic.
 
 Power grid
 ----------
 
-======  ======================================================================
-layer   use
-======  ======================================================================
-M1, M2  standard-cell rails
-M5, M6  sparse straps, which also cross the macros' M4 supply pins
-M7      grid vias only
-M8, M9  main straps, which are the block's supply pins
-======  ======================================================================
+=======  ================================================================================
+layer    use
+=======  ================================================================================
+M1, M2   standard-cell rails along the rows
+M5       straps 0.12 um wide at a 10.8 um pitch, and over each macro at a 2.16 um pitch,
+         which reach the macros' M4 supply pins
+M6       straps 0.288 um wide at a 10.8 um pitch
+M7       grid vias only
+M8, M9   straps 1.6 um wide at a 21.6 um pitch, which are the block's supply pins
+=======  ================================================================================
 
 Signals route on M1 to M7. The static drop limit is 2.5% of the supply on each rail. The
 analysis takes 3 mW for each store macro and 1.2 mW for each list macro, all active every
