@@ -29,8 +29,10 @@ Resets
 ======
 
 Both resets are synchronous and active low. Each must be low at one rising edge of its own clock
-at least, within the input budget given under Port timing. They may be applied alone or
-together, in either order.
+at least, within the input budget given under Port timing. At power-up ``axi_aresetn`` must be
+sampled low no later than the release of ``core_rst_n``, because the core cannot tell a random
+commit request from a real one until the AXI domain has been reset. After that the resets may be
+applied alone or together, in either order.
 
 ================  ======================================  ==============================================
 reset             minimum length                          alone

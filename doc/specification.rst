@@ -485,8 +485,8 @@ The minimum length is one rising edge of the domain's own clock. ``core_rst_n`` 
 one ``core_clk`` edge and ``axi_aresetn`` low at one ``axi_aclk`` edge. One edge is enough.
 Every control flop is reset at a single edge (E2), and the ports stay closed from E0 until that
 edge, so nothing enters the domain in between. Each handshake between the domains recovers from
-a reset of either side, as described below. The resets may be applied alone or together, in
-either order and with any overlap.
+a reset of either side, as described below. Once both domains have been reset after power-up,
+the resets may be applied alone or together, in either order and with any overlap.
 
 A core reset alone clears the core's pipeline, lists, records and credit counters, returns the
 active set to its reset value and clears both ``CREDIT_OVERFLOWn`` bits. The shadow set and the
@@ -506,12 +506,19 @@ and E2. What happens to a commit depends on the request at E2.
 Software therefore cannot tell from the timing alone which set is active after a core reset,
 and must commit again once ``COMMIT_BUSY`` is 0 unless the reset set is the one it wants.
 
-An AXI reset alone returns the shadow set and the commit status to their reset values and drops
-the commit request at E2 in ``axi_aclk`` edges. The core keeps its active set and its traffic.
-A copy made at a core edge up to and including that E2 stands, because it takes the shadow set
-as it stood before the edge. A copy not made by then is cancelled and never happens, since the
-core makes a copy only while the request is set. In either case the active set is one whole
-set, and the shadow set no longer matches it.
+An AXI reset alone returns the shadow set and the commit status to their reset values. The
+core reads the commit request only while the AXI ports are open, so it stops seeing the request
+after the first ``axi_aclk`` edge that samples the reset low (E0 in ``axi_aclk`` edges), and the
+request register itself is cleared at E2. A copy made at a core edge up to and including E0
+stands. A copy not made by then is cancelled and never happens. In either case the active set
+is one whole set, and the shadow set no longer matches it. The core keeps its active set and its
+traffic.
+
+At power-up every register is random, including the commit request. The core cannot tell a
+random request from a real one until the AXI domain has been reset, so ``axi_aresetn`` must be
+sampled low no later than the ``core_rst_n`` release is sampled (both together, the AXI reset
+first, or the core reset held until the AXI reset has been sampled). From then on either reset
+can be applied alone at any time.
 
 The credit counters restart at ``CREDITS`` after a core reset, so the rasterizers' input queues
 are reset with ``core_rst_n`` and never alone, as the Integration Notes require.

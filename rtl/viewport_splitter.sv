@@ -57,6 +57,7 @@ module viewport_splitter #(
   // configuration and commit
   config_t shadow;
   logic commit_request;
+  logic commit_request_open;
   logic commit_done;
   logic commit_stall;
   logic config_load;
@@ -161,10 +162,14 @@ module viewport_splitter #(
     .scan_enable(scan_enable)
   );
 
+  // the request register is random until the axi logic has been reset, which can be after the
+  // core leaves reset, so the core reads it only while the axi ports are open
+  assign commit_request_open = commit_request & axi_ports_open;
+
   vps_commit_control commit (
     .clock(core_clk),
     .reset_n(core_reset_n),
-    .commit_request(commit_request),
+    .commit_request(commit_request_open),
     .pipeline_idle(pipeline_idle),
     .commit_stall(commit_stall),
     .config_load(config_load),

@@ -125,7 +125,8 @@ module vps_list_manager (
   end
 
   // a dropped primitive returns its record in the next cycle, while write_index still holds it
-  assign released = RECORDS'(record_dropped) << write_index;
+  // the select keeps an unreset index out of the free bitmap while nothing is dropped
+  assign released = record_dropped ? RECORDS'(1) << write_index : '0;
 
   // reference counts, set one cycle after the store write and decremented by each store read
   always_comb begin
