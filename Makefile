@@ -1,0 +1,95 @@
+DESIGN = viewport_splitter
+BUILD = build/vps
+THREADS = 8
+LANES = 2
+RTL_LIST = flow/rtl.f
+FUNC_SDC = constraints/vps_func.sdc
+SHIFT_SDC = constraints/vps_shift.sdc
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+CLOCK_PERIOD_PS = 937.5
+
+# synthesis
+ADDER_MAP = 0
+CARRY_MAP = kogge-stone
+ABC_SLVT = 1
+
+# floorplan and placement
+UTILIZATION = 0.53
+REPAIR_MARGIN = 0.06
+PLACE_DENSITY = 0.60
+
+export PYTHON_EXE DESIGN BUILD THREADS LANES RTL_LIST FUNC_SDC SHIFT_SDC PLATFORM_DIR CLOCK_PERIOD_PS
+export ADDER_MAP CARRY_MAP ABC_SLVT UTILIZATION REPAIR_MARGIN PLACE_DENSITY
+export TMPDIR = /tmp
+
+RTL_FILES := $(shell grep -v '^\#' $(RTL_LIST))
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: synth floorplan place cts grt route final eco check-floorplan check-floorplan-bad test-flow-checks clean
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb
+eco: $(BUILD)/7_eco.odb
+
+$(BUILD)/1_synth.v: $(RTL_FILES) $(RTL_LIST) flow/synth.tcl
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/1_synth.time \
+	  yosys -c flow/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1 || (tail -n 20 $(BUILD)/logs/1_synth.log; exit 1)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(FUNC_SDC) flow/floorplan.tcl flow/setup.tcl flow/settings.tcl flow/scan_swap.tcl
+	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/2_floorplan.time \
+	  $(OPENROAD) flow/floorplan.tcl > $(BUILD)/logs/2_floorplan.log 2>&1 || (tail -n 20 $(BUILD)/logs/2_floorplan.log; exit 1)
+
+$(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(FUNC_SDC) flow/place.tcl flow/setup.tcl flow/settings.tcl \
+  flow/scan_stitch.tcl flow/clock_source.tcl flow/report.tcl flow/layout_image.py
+	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/3_place.time \
+	  $(OPENROAD) flow/place.tcl > $(BUILD)/logs/3_place.log 2>&1 || (tail -n 20 $(BUILD)/logs/3_place.log; exit 1)
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/3_place.def $(BUILD)/reports/3_place.png
+
+STAGE_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/checks.tcl flow/report.tcl flow/repair_timing.tcl $(FUNC_SDC)
+
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl $(STAGE_SCRIPTS)
+	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/4_cts.time \
+	  $(OPENROAD) flow/cts.tcl > $(BUILD)/logs/4_cts.log 2>&1 || (tail -n 20 $(BUILD)/logs/4_cts.log; exit 1)
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl $(STAGE_SCRIPTS)
+	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_1_grt.time \
+	  $(OPENROAD) flow/global_route.tcl > $(BUILD)/logs/5_1_grt.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_1_grt.log; exit 1)
+
+$(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb flow/route.tcl $(STAGE_SCRIPTS)
+	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_route.time \
+	  $(OPENROAD) flow/route.tcl > $(BUILD)/logs/5_route.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_route.log; exit 1)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_route.odb flow/final.tcl flow/stream.py flow/layout_image.py $(STAGE_SCRIPTS)
+	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/6_final.time \
+	  $(OPENROAD) flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1 || (tail -n 20 $(BUILD)/logs/6_final.log; exit 1)
+	$(PYTHON_EXE) flow/stream.py $(BUILD)/6_final.def $(BUILD)/6_final.gds > $(BUILD)/logs/6_stream.log 2>&1 || (tail -n 20 $(BUILD)/logs/6_stream.log; exit 1)
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/6_final.def $(BUILD)/reports/6_final.png
+
+# timing eco on the final database, for the last violations
+$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb flow/eco.tcl $(STAGE_SCRIPTS)
+	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/7_eco.time \
+	  $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/7_eco.log 2>&1 || (tail -n 20 $(BUILD)/logs/7_eco.log; exit 1)
+
+# floorplan and scan rules on the placed database
+CHECK_DB = $(BUILD)/3_place.odb
+check-floorplan:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# the check must fail on a cell moved into the keep-out
+check-floorplan-bad:
+	CHECK_DB=$(CHECK_DB) BAD_DB=$(BUILD)/keepout_intrusion.odb $(OPENROAD) tests/cases/keepout_intrusion.tcl
+	! CHECK_DB=$(BUILD)/keepout_intrusion.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# the stage checks must fail on a copy with one fault
+test-flow-checks:
+	tests/flow_checks.sh
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,52 @@
+# outline
+set aspect_ratio 1.4
+set core_margin 2.16
+set utilization_range {0.51 0.55}
+
+# keep-out for the process and thermal monitor
+set keepout_size 12.0
+set keepout_margin 2.0
+set keepout_x_fraction 0.40
+set keepout_y_fraction 0.45
+
+# macros
+set macro_channel 8.0
+set macro_halo 2.0
+
+# layers
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set signal_layer_limit {M1 M7}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# scan chains by clock domain, as the constraints time their ports
+set scan_chains 10
+set scan_chain_limit 1000
+set scan_domain_chains {core_clk {0 1 2 3 4 5 6 7 8} axi_aclk {9}}
+
+# clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_limit 10.0
+set clock_balance_buffers_max 12
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+
+# timing repair, in ps; the setup margin is room for the faster revision
+set setup_margin 25.0
+set hold_margin 5.0
+# delay cells, which the platform bars with the other xp cells, serve hold repair
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# routing
+set routing_adjustment 0.25
+# each threshold voltage needs its own, so that implants abut
+set filler_cells {}
+foreach vt {L SL R} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# timing eco on the routed database
+set eco_setup_margin 0.0
+set eco_hold_margin 5.0
