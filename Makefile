@@ -93,3 +93,39 @@ test-flow-checks:
 
 clean:
 	rm -rf $(BUILD)
+
+# project's own sign-off scripts on the final layout
+SIGNOFF_DB = $(BUILD)/6_final.odb
+.PHONY: ci signoff own-checks test-own-checks check-scan-shift check-four-state check-vt-share check-clock-skew
+
+check-scan-shift:
+	scripts/scan_shift.sh $(SIGNOFF_DB)
+check-four-state:
+	scripts/four_state.sh $(RTL_LIST)
+check-vt-share:
+	VT_DB=$(SIGNOFF_DB) $(OPENROAD) scripts/vt_share.tcl
+check-clock-skew:
+	SKEW_DB=$(SIGNOFF_DB) $(OPENROAD) scripts/clock_skew.tcl
+
+own-checks: check-four-state check-scan-shift check-vt-share check-clock-skew
+	$(MAKE) check-floorplan CHECK_DB=$(SIGNOFF_DB)
+
+# each own check must fail once on a bad input
+test-own-checks:
+	tests/scan_shift_bad.sh $(BUILD)/3_place.odb
+	tests/four_state_bad.sh
+	tests/vt_share_bad.sh $(BUILD)/3_place.odb
+	tests/clock_skew_bad.sh $(BUILD)/3_place.odb $(BUILD)/4_cts.odb
+
+# the test command: function checks, the flow through placement with its checks, early sign-off
+ci:
+	signoff run signoff/vps.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(THREADS)
+	$(MAKE) place
+	$(MAKE) check-floorplan check-floorplan-bad test-flow-checks
+	signoff run signoff/vps.toml --early $(BUILD)/3_place.odb --out build/signoff/ci-early -j $(THREADS)
+
+# the whole level from a clean build, then the sign-off command and the own scripts
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) final
+	status=0; $(MAKE) own-checks || status=1; signoff run signoff/vps.toml -j $(THREADS) || status=1; exit $$status
