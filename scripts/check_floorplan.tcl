@@ -51,6 +51,9 @@ set used 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   if {![$inst isPlaced]} {
     incr unplaced
@@ -112,30 +115,40 @@ foreach net [$block getNets] {
 
 # routed signal wires on M1 to M4, once there are any
 set routed 0
-set shape [odb::dbShape]
+set decoder [odb::new_dbWireDecoder]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     continue
   }
   incr routed
-  for {set index 0} {$index < [$wire count]} {incr index} {
-    $wire getShape $index $shape
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
+  $decoder begin $wire
+  set layer ""
+  set previous {}
+  set op [$decoder next]
+  while {$op != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set layer [[$decoder getLayer] getName]
+      set previous {}
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous eq {}} {
+        set previous $point
       }
-      set layer [[$via getBottomLayer] getName]
-    } else {
-      set layer [[$shape getTechLayer] getName]
+      lassign $previous x0 y0
+      lassign $point x1 y1
+      if {$layer in $low_layers && min($x0, $x1) < $ko_x1 && max($x0, $x1) > $ko_x0 && min($y0, $y1) < $ko_y1 && max($y0, $y1) > $ko_y0} {
+        fail "$layer wire of [$net getName] in the $keepout_text"
+        break
+      }
+      set previous $point
     }
-    if {$layer in $low_layers && [$shape xMin] < $ko_x1 && [$shape xMax] > $ko_x0 && [$shape yMin] < $ko_y1 && [$shape yMax] > $ko_y0} {
-      fail "$layer wire of [$net getName] in the $keepout_text"
-      break
-    }
+    set op [$decoder next]
   }
 }
+odb::delete_dbWireDecoder $decoder
 
 # the blockages that keep placement and routing out
 set blocked 0

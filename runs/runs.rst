@@ -1,0 +1,18 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is in ps; setup at the slow corner and hold
+at the fast corner, both in ``func``. Placement and clock-tree figures are the flow's own
+estimates; r03's sign-off figures are the sign-off command's, on extracted parasitics. Cell area
+leaves out fill and macros (7,374 um2 of macros in every run).
+
+====  =========  ========================  =====  =====  ======  ========  =====  ==============
+run   commit     stage reached             WNS    TNS    hold    overflow  DRC    cell area um2
+====  =========  ========================  =====  =====  ======  ========  =====  ==============
+r01   ec97570    synthesis                 n/a    n/a    n/a     n/a       n/a    5,615
+r02   c4acefb    placement (CI)            +25.1  0      -10.1   n/a       n/a    6,516
+r03   c4acefb    GDS and full sign-off     +28.3  0      -2.9    0         0      7,031
+====  =========  ========================  =====  =====  ======  ========  =====  ==============
+
+r02's hold figure is with ideal clocks, before the tree; the tree stage repairs it. r03's DRC
+column is the router's count; the sign-off deck found 51 markers in two rules (r03 record).
