@@ -1,5 +1,3 @@
-# stage checks; each stops the stage with an error
-
 # an sdc name that matches nothing is an error, not a warning
 proc read_sdc_checked {file} {
   tee -variable sdc_log [list read_sdc $file]

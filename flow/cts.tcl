@@ -109,7 +109,7 @@ while 1 {
   set port_box [[lindex [$port getBPins] 0] getBBox]
   set location [list [expr {[$port_box xMin] / double($dbu)}] [expr {[$port_box yMax] / double($dbu) + 1.0}]]
   insert_buffer -net [[$port getNet] getName] -buffer_cell $clock_balance_buffer -location $location \
-    -buffer_name axi_clock_delay -net_name axi_clock_delay
+    -buffer_name axi_clock_delay -net_name axi_clock_delay_net
   incr balance_buffers
   estimate_parasitics -placement
 }

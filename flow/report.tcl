@@ -12,6 +12,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set std_area [expr {$std_area + $area}]
   if {[string match TAPCELL* [$master getName]]} {
     continue
@@ -30,7 +33,7 @@ set_case_analysis 0 [get_ports scan_enable]
 
 set out [open $report_file w]
 puts $out [format "die %.3f x %.3f um, core %.1f um2" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $core_area]
-puts $out [format "cells %d (taps aside), cell area %.1f um2 with taps, macro area %.1f um2" $cells $std_area $macro_area]
+puts $out [format "cells %d (taps and fill aside), cell area %.1f um2 with taps, macro area %.1f um2" $cells $std_area $macro_area]
 puts $out [format "utilization %.2f%% (cells, taps and macros over the core)" [expr {100.0 * ($std_area + $macro_area) / $core_area}]]
 dict for {vt count} $vt_counts {
   puts $out [format "vt %-2s %6d cells %5.1f%%" $vt $count [expr {100.0 * $count / max(1, $cells)}]]

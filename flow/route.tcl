@@ -23,13 +23,18 @@ check_unconstrained
 
 write_db $build/5_route.odb
 
-set violations 0
-if {[file exists $build/reports/5_route_drc.rpt]} {
-  set drc [open $build/reports/5_route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-  close $drc
+# the router's own count of what it left
+set drc [open $build/reports/5_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+close $drc
+
+# extraction annotates one corner only, so it goes through a spef read for each
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_route.spef
 }
-estimate_parasitics -global_routing
 set report_file $build/reports/5_route.rpt
 source flow/report.tcl
 set out [open $report_file a]
