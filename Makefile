@@ -37,43 +37,42 @@ route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb
 eco: $(BUILD)/7_eco.odb
 
-$(BUILD)/1_synth.v: $(RTL_FILES) $(RTL_LIST) flow/synth.tcl
+$(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sum
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/1_synth.time \
 	  yosys -c flow/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1 || (tail -n 20 $(BUILD)/logs/1_synth.log; exit 1)
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(FUNC_SDC) flow/floorplan.tcl flow/setup.tcl flow/settings.tcl flow/scan_swap.tcl
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/stamps/floorplan.sum
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/2_floorplan.time \
 	  $(OPENROAD) flow/floorplan.tcl > $(BUILD)/logs/2_floorplan.log 2>&1 || (tail -n 20 $(BUILD)/logs/2_floorplan.log; exit 1)
 
-$(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(FUNC_SDC) flow/place.tcl flow/setup.tcl flow/settings.tcl \
-  flow/scan_stitch.tcl flow/clock_source.tcl flow/report.tcl flow/layout_image.py
+$(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(BUILD)/stamps/place.sum
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/3_place.time \
 	  $(OPENROAD) flow/place.tcl > $(BUILD)/logs/3_place.log 2>&1 || (tail -n 20 $(BUILD)/logs/3_place.log; exit 1)
 	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/3_place.def $(BUILD)/reports/3_place.png
 
 STAGE_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/checks.tcl flow/report.tcl flow/repair_timing.tcl $(FUNC_SDC)
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl $(STAGE_SCRIPTS)
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(BUILD)/stamps/cts.sum
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/4_cts.time \
 	  $(OPENROAD) flow/cts.tcl > $(BUILD)/logs/4_cts.log 2>&1 || (tail -n 20 $(BUILD)/logs/4_cts.log; exit 1)
 
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl $(STAGE_SCRIPTS)
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(BUILD)/stamps/grt.sum
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_1_grt.time \
 	  $(OPENROAD) flow/global_route.tcl > $(BUILD)/logs/5_1_grt.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_1_grt.log; exit 1)
 
-$(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb flow/route.tcl $(STAGE_SCRIPTS)
+$(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/stamps/route.sum
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_route.time \
 	  $(OPENROAD) flow/route.tcl > $(BUILD)/logs/5_route.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_route.log; exit 1)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_route.odb flow/final.tcl flow/stream.py flow/layout_image.py $(STAGE_SCRIPTS)
+$(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(BUILD)/stamps/final.sum
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/6_final.time \
 	  $(OPENROAD) flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1 || (tail -n 20 $(BUILD)/logs/6_final.log; exit 1)
 	$(PYTHON_EXE) flow/stream.py $(BUILD)/6_final.def $(BUILD)/6_final.gds > $(BUILD)/logs/6_stream.log 2>&1 || (tail -n 20 $(BUILD)/logs/6_stream.log; exit 1)
 	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/6_final.def $(BUILD)/reports/6_final.png
 
 # timing eco on the final database, for the last violations
-$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb flow/eco.tcl $(STAGE_SCRIPTS)
+$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb $(BUILD)/stamps/eco.sum
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/7_eco.time \
 	  $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/7_eco.log 2>&1 || (tail -n 20 $(BUILD)/logs/7_eco.log; exit 1)
 
@@ -129,3 +128,35 @@ signoff:
 	rm -rf $(BUILD)
 	$(MAKE) final
 	status=0; $(MAKE) own-checks || status=1; signoff run signoff/vps.toml -j $(THREADS) || status=1; exit $$status
+
+# a stage reruns when the content of its inputs or of the settings changes, not their dates
+SETTINGS = $(DESIGN) $(LANES) $(CLOCK_PERIOD_PS) $(ADDER_MAP) $(CARRY_MAP) $(ABC_SLVT) $(UTILIZATION) $(REPAIR_MARGIN) $(PLACE_DENSITY)
+content_sum = mkdir -p $(@D); { echo '$(SETTINGS)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+$(BUILD)/stamps/synth.sum: $(RTL_FILES) $(RTL_LIST) flow/synth.tcl FORCE
+	@$(content_sum)
+
+$(BUILD)/stamps/floorplan.sum: $(FUNC_SDC) flow/floorplan.tcl flow/setup.tcl flow/settings.tcl flow/scan_swap.tcl FORCE
+	@$(content_sum)
+
+$(BUILD)/stamps/place.sum: $(FUNC_SDC) flow/place.tcl flow/setup.tcl flow/settings.tcl flow/scan_stitch.tcl flow/clock_source.tcl flow/report.tcl flow/layout_image.py FORCE
+	@$(content_sum)
+
+$(BUILD)/stamps/cts.sum: flow/cts.tcl $(STAGE_SCRIPTS) FORCE
+	@$(content_sum)
+
+$(BUILD)/stamps/grt.sum: flow/global_route.tcl $(STAGE_SCRIPTS) FORCE
+	@$(content_sum)
+
+$(BUILD)/stamps/route.sum: flow/route.tcl $(STAGE_SCRIPTS) FORCE
+	@$(content_sum)
+
+$(BUILD)/stamps/final.sum: flow/final.tcl flow/stream.py flow/layout_image.py $(STAGE_SCRIPTS) FORCE
+	@$(content_sum)
+
+$(BUILD)/stamps/eco.sum: flow/eco.tcl $(STAGE_SCRIPTS) FORCE
+	@$(content_sum)
+
+.PHONY: FORCE
+FORCE:
+
