@@ -21,6 +21,9 @@ Vt                                     LVT 96.3%, SLVT 3.6%, RVT 0.1%
 scan chains                            nine of 733 flops on core_clk, one of 352 on axi_aclk
 =====================================  ==================
 
+.. image:: r02_place.png
+   :alt: placed layout of r02
+
 The crossings from the commit acknowledge (``core_clk``) to the AXI-domain commit registers
 carry the 20 ps pin-to-pin allowance on top of the AXI uncertainty and keep 180 ps of slack.
 The worst core path at the slow corner, from the placed database (placement parasitics, ideal
