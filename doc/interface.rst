@@ -368,8 +368,9 @@ at the edge that resets the core logic                      the core makes the c
 core reset after an AXI edge has seen the copy              The commit counts as done, ``COMMIT_BUSY``
                                                             falls, and the reset set stays active.
 AXI reset during a commit                                   The request is cleared and ``COMMIT_BUSY`` reads
-                                                            0. A copy made at or before the edge at which
-                                                            the AXI logic is reset stands, and a later one
+                                                            0. A copy made at a core edge up to and
+                                                            including the first ``axi_aclk`` edge that
+                                                            samples the reset low stands, and a later one
                                                             never happens.
 both resets together, in either order                       Each domain behaves as under its own reset.
 copies of different regions on one port                     Order free.
