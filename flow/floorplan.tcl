@@ -231,8 +231,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M7 carries vias only, V6 and V7 at the wider cut pitch
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# M7 carries vias only, V6 and V7 at the wider cut pitch; four rows keep the stack's M6 and M7 pads
+# under the 640 nm that M6 allows across its direction, where a full array under the 1.6 um M8 strap is 1.5 um
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name ram -macro -cells $rams -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid ram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
