@@ -26,7 +26,7 @@ export TMPDIR = /tmp
 RTL_FILES := $(shell grep -v '^\#' $(RTL_LIST))
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: synth floorplan place cts grt route final eco check-floorplan check-floorplan-bad test-flow-checks clean
+.PHONY: synth floorplan place cts grt route final eco check-floorplan check-floorplan-bad check-floorplan-wire-bad test-flow-checks clean
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -35,7 +35,7 @@ cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb
-eco: $(BUILD)/7_eco.odb
+eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sum
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -65,16 +65,17 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/stamps/route.sum
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_route.time \
 	  $(OPENROAD) flow/route.tcl > $(BUILD)/logs/5_route.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_route.log; exit 1)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(BUILD)/stamps/final.sum
+# timing eco on the routed database, for the last violations
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_route.odb $(BUILD)/stamps/eco.sum
+	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_3_eco.time \
+	  $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/5_3_eco.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_3_eco.log; exit 1)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(BUILD)/stamps/final.sum
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/6_final.time \
 	  $(OPENROAD) flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1 || (tail -n 20 $(BUILD)/logs/6_final.log; exit 1)
 	$(PYTHON_EXE) flow/stream.py $(BUILD)/6_final.def $(BUILD)/6_final.gds > $(BUILD)/logs/6_stream.log 2>&1 || (tail -n 20 $(BUILD)/logs/6_stream.log; exit 1)
 	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/6_final.def $(BUILD)/reports/6_final.png
 
-# timing eco on the final database, for the last violations
-$(BUILD)/7_eco.odb: $(BUILD)/6_final.odb $(BUILD)/stamps/eco.sum
-	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/7_eco.time \
-	  $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/7_eco.log 2>&1 || (tail -n 20 $(BUILD)/logs/7_eco.log; exit 1)
 
 # floorplan and scan rules on the placed database
 CHECK_DB = $(BUILD)/3_place.odb
@@ -85,6 +86,13 @@ check-floorplan:
 check-floorplan-bad:
 	CHECK_DB=$(CHECK_DB) BAD_DB=$(BUILD)/keepout_intrusion.odb $(OPENROAD) tests/cases/keepout_intrusion.tcl
 	! CHECK_DB=$(BUILD)/keepout_intrusion.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# and on a signal wire on M3 across the keep-out of the routed layout
+check-floorplan-wire-bad:
+	CHECK_DB=$(SIGNOFF_DB) BAD_DB=$(BUILD)/keepout_wire.odb $(OPENROAD) tests/cases/keepout_wire.tcl
+	! CHECK_DB=$(BUILD)/keepout_wire.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/keepout_wire.log 2>&1
+	grep -E 'M3 wire of .* in the keep-out' $(BUILD)/logs/keepout_wire.log
+	rm -f $(BUILD)/keepout_wire.odb
 
 # the stage checks must fail on a copy with one fault
 test-flow-checks:
@@ -115,6 +123,7 @@ test-own-checks:
 	tests/four_state_bad.sh
 	tests/vt_share_bad.sh $(BUILD)/3_place.odb
 	tests/clock_skew_bad.sh $(BUILD)/3_place.odb $(BUILD)/4_cts.odb
+	$(MAKE) check-floorplan-wire-bad
 
 # the test command: function checks, the flow through placement with its checks, early sign-off
 ci:
@@ -142,7 +151,7 @@ $(BUILD)/stamps/floorplan.sum: $(FUNC_SDC) flow/floorplan.tcl flow/setup.tcl flo
 $(BUILD)/stamps/place.sum: $(FUNC_SDC) flow/place.tcl flow/setup.tcl flow/settings.tcl flow/scan_stitch.tcl flow/clock_source.tcl flow/report.tcl flow/layout_image.py FORCE
 	@$(content_sum)
 
-$(BUILD)/stamps/cts.sum: flow/cts.tcl $(STAGE_SCRIPTS) FORCE
+$(BUILD)/stamps/cts.sum: flow/cts.tcl flow/crossings.tcl $(STAGE_SCRIPTS) FORCE
 	@$(content_sum)
 
 $(BUILD)/stamps/grt.sum: flow/global_route.tcl $(STAGE_SCRIPTS) FORCE

@@ -710,6 +710,10 @@ M7       grid vias only
 M8, M9   straps 1.6 um wide at a 21.6 um pitch, which are the block's supply pins
 =======  ================================================================================
 
+The M5 straps reach M8 through via stacks whose M6 and M7 pads are only as tall as four cuts,
+because M6 shapes may not exceed 640 nm across the layer's direction and a full stack under the
+1.6 um M8 strap would be 1.5 um tall.
+
 Signals route on M1 to M7. The static drop limit is 2.5% of the supply on each rail. The
 analysis takes 3 mW for each store macro and 1.2 mW for each list macro, all active every
 cycle, which is 19.8 mW for the macros, and the cells at the workload run's activity.
@@ -719,5 +723,13 @@ Clock tree
 
 The ``core_clk`` tree starts at its pin on the south edge, with clock wires estimated on M5,
 and the macros' clock pins are part of the register tree. The ``axi_aclk`` tree is balanced to
-the core tree within 30 ps at the crossing registers. Clock slew is at most 60 ps at the
-typical corner.
+the core tree within 30 ps at the crossing registers, the registers of either clock that launch
+into or capture from the other. Clock slew is at most 60 ps at the typical corner.
+
+The tree builder balances each tree on its own, so the two are joined in two steps. Buffers at
+the ``axi_aclk`` root delay that tree until its latest crossing register is no earlier than the
+core tree's. Crossing registers of either clock that still arrive more than 15 ps before the
+latest one are then moved behind a delay buffer on their leaf net, at most six registers to a
+buffer, in up to four rounds. The latest arrival is held fixed, and a register that its buffer
+would push more than 3 ps past it stays on its leaf. The project's skew script measures the
+result on the final layout, pair by pair.

@@ -94,16 +94,24 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc_checked $::env(FUNC_SDC)
 
-# axi_aclk delayed at its root until its registers' mean arrival meets the core clock's
+# axi_aclk delayed at its root until its latest crossing register meets the core clock's
+source flow/crossings.tcl
+set crossing [crossing_clock_pins]
+dict for {clock names} $crossing {
+  puts "cts: [llength $names] $clock crossing registers"
+}
 set balance_buffers 0
 while 1 {
-  set offset [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_aclk slow]}]
-  puts [format "cts: axi_aclk mean arrival %.1f ps before core_clk" $offset]
-  if {$offset < $clock_balance_limit} {
+  set arrivals [crossing_arrivals $crossing slow]
+  lassign [arrival_range [dict values [dict get $arrivals core_clk]]] core_first core_last
+  lassign [arrival_range [dict values [dict get $arrivals axi_aclk]]] axi_first axi_last
+  puts [format "cts: crossing registers at the slow corner, core_clk %.1f to %.1f ps, axi_aclk %.1f to %.1f ps" \
+    $core_first $core_last $axi_first $axi_last]
+  if {$core_last - $axi_last < $clock_balance_limit} {
     break
   }
   if {$balance_buffers >= $clock_balance_buffers_max} {
-    error "cts: axi_aclk still [format %.1f $offset] ps early after $balance_buffers buffers"
+    error "cts: axi_aclk crossing registers still [format %.1f [expr {$core_last - $axi_last}]] ps early after $balance_buffers buffers"
   }
   set port [$block findBTerm axi_aclk]
   set port_box [[lindex [$port getBPins] 0] getBBox]
@@ -117,6 +125,86 @@ while 1 {
 # setup and hold at both corners together
 source flow/repair_timing.tcl
 detailed_placement
+
+# crossing registers that the trees clock early get a delay buffer on their leaf net, a few registers
+# a buffer, until every crossing register of either clock lies in one window below the latest. The latest
+# is held fixed, and a register that its buffer would push past it is left where it is.
+set arrivals [crossing_arrivals $crossing slow]
+set all_times {}
+dict for {clock times} $arrivals {
+  lappend all_times {*}[dict values $times]
+}
+lassign [arrival_range $all_times] first target
+set step $crossing_step_estimate
+set delay_buffers 0
+for {set round 1} {$round <= $crossing_trim_rounds} {incr round} {
+  set early {}
+  set stuck 0
+  dict for {clock times} $arrivals {
+    dict for {name time} $times {
+      if {$time >= $target - $crossing_window} {
+        continue
+      }
+      if {$time + $step > $target + $crossing_overshoot} {
+        incr stuck
+        continue
+      }
+      set pin [get_pins $name]
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+      dict lappend early [get_full_name [get_nets -of_objects $pin]] [list $x $name $time]
+    }
+  }
+  puts [format "cts: round %d, %d leaf nets with crossing registers more than %.1f ps before %.1f ps, %d too close for a %.1f ps step" \
+    $round [dict size $early] $crossing_window $target $stuck $step]
+  if {[dict size $early] == 0} {
+    break
+  }
+  set moved {}
+  dict for {net entries} $early {
+    set entries [lsort -integer -index 0 $entries]
+    for {set start 0} {$start < [llength $entries]} {incr start $crossing_group_size} {
+      set group [lrange $entries $start [expr {$start + $crossing_group_size - 1}]]
+      set names {}
+      foreach entry $group {
+        lassign $entry x name time
+        lappend names $name
+        dict set moved $name $time
+      }
+      insert_buffer -net $net -load_pins [get_pins $names] -buffer_cell $crossing_delay_buffer \
+        -buffer_name crossing_clock_delay -net_name crossing_clock_delay_net
+      incr delay_buffers
+    }
+  }
+  estimate_parasitics -placement
+  set arrivals [crossing_arrivals $crossing slow]
+  set added {}
+  dict for {clock times} $arrivals {
+    dict for {name time} $times {
+      if {[dict exists $moved $name]} {
+        lappend added [expr {$time - [dict get $moved $name]}]
+      }
+    }
+  }
+  set step [expr {[tcl::mathfunc::max {*}$added]}]
+  puts [format "cts: round %d, %d registers delayed by %.1f to %.1f ps" $round [llength $added] \
+    [tcl::mathfunc::min {*}$added] $step]
+}
+set arrivals [crossing_arrivals $crossing slow]
+set all_times {}
+dict for {clock times} $arrivals {
+  lappend all_times {*}[dict values $times]
+}
+lassign [arrival_range $all_times] first last
+puts [format "cts: %d root and %d leaf delay buffers, crossing registers %.1f to %.1f ps at the slow corner" \
+  $balance_buffers $delay_buffers $first $last]
+detailed_placement
+estimate_parasitics -placement
+set all_times {}
+dict for {clock times} [crossing_arrivals $crossing slow] {
+  lappend all_times {*}[dict values $times]
+}
+lassign [arrival_range $all_times] first last
+puts [format "cts: crossing registers %.1f to %.1f ps at the slow corner once legal" $first $last]
 check_placement -verbose
 check_macros
 check_supplies

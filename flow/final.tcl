@@ -1,6 +1,6 @@
 source flow/setup.tcl
 
-read_db $build/5_route.odb
+read_db $build/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints
 check_macros

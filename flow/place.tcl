@@ -8,6 +8,9 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 source flow/scan_stitch.tcl
 
+# a buffer at every port that switches, clocks aside, once the chains have their ports
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 

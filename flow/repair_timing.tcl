@@ -6,5 +6,8 @@ unset_case_analysis [get_ports scan_enable]
 
 # hold with scan enable free, so that shift paths are repaired too
 unset_dont_use $hold_cells
+set macro_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]
+set_clock_uncertainty -hold $macro_hold_uncertainty $macro_clock_pins
 repair_timing -hold -hold_margin $hold_margin -verbose
+unset_clock_uncertainty -hold $macro_clock_pins
 set_dont_use $hold_cells

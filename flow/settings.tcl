@@ -29,13 +29,23 @@ set scan_domain_chains {core_clk {0 1 2 3 4 5 6 7 8} axi_aclk {9}}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_balance_buffer BUFx4_ASAP7_75t_L
-set clock_balance_limit 10.0
+set clock_balance_limit 5.0
 set clock_balance_buffers_max 12
 set macro_clock_buffer BUFx8_ASAP7_75t_L
+# crossing registers of both clocks within this window at the slow corner, below the plan's 30 ps
+set crossing_window 15.0
+set crossing_overshoot 3.0
+set crossing_trim_rounds 4
+set crossing_group_size 6
+set crossing_step_estimate 25.0
+set crossing_delay_buffer BUFx4_ASAP7_75t_L
 
 # timing repair, in ps; the setup margin is room for the faster revision
 set setup_margin 25.0
-set hold_margin 5.0
+set hold_margin 8.0
+# the store and list macros' inputs read 8 ps short at sign-off with 5 ps of margin; their clock pins get
+# this hold uncertainty while hold is repaired, in place of the clock's 8 ps
+set macro_hold_uncertainty 25.0
 # delay cells, which the platform bars with the other xp cells, serve hold repair
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
