@@ -597,6 +597,13 @@ The configuration's gates are on ``axi_aclk`` and the others on ``core_clk``, 13
 domain. A lane's active copy loads at a commit or a core reset, and a shadow register at a write
 to it or at an AXI reset.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 13a095d, whose RTL files are those of 5f84db6. After freeze an RTL
+change needs a reason from a report, a review or a failing test, which its commit gives. The
+outline below was fixed at freeze.
+
 Size
 ====
 
@@ -622,8 +629,8 @@ Floorplan
 =========
 
 Data flows from west to east, from the primitive pins through the store to the lanes and the
-copy pins. The figures below are those of the first placed layout (run r02). The outline is
-fixed at RTL freeze. Coordinates are in um from the south-west corner of the die.
+copy pins. The figures below are those of the placed layout at RTL freeze (run r04), and the
+outline is fixed from them. Coordinates are in um from the south-west corner of the die.
 
 Sizes
 -----
@@ -634,10 +641,10 @@ item                     figure                  derivation
 die                      141.264 x 197.640 um    1.4:1, long edges west and east
 core                     26,474 um2              die less a 2.16 um margin on each side
 macro area               7,374 um2               3 x 16.72 x 84 + 9 x 8.36 x 42
-standard cells           42,617                  placed, taps aside
+standard cells           43,614                  placed, taps aside
 taps and endcaps         2,831                   inserted after the rows are cut
-cell area                6,455 um2               standard cells, taps and endcaps
-utilization              52.2%                   (6,455 + 7,374) / 26,474, cells, taps and
+cell area                6,593 um2               standard cells, taps and endcaps
+utilization              52.8%                   (6,593 + 7,374) / 26,474, cells, taps and
                                                  macros over the core
 keep-out centre          x 56.5, y 88.9          40% of the width from the west edge, 45% of
                                                  the height from the south edge
@@ -647,8 +654,12 @@ rows cut                 x 48.5 to 64.5,         keep-out plus 2 um on each side
                          y 80.9 to 96.9
 =======================  ======================  =============================================
 
-The core is sized from the synthesized cell area, with room for the scan flops and 6% for
-repair, at 53% utilization. It is not resized after placement.
+At 53%, the placed cells, taps and macros at RTL freeze (13,967 um2) need a core of 26,352 um2.
+At 1.4:1 with the 2.16 um margin, that is a die 140.90 um wide. The width is rounded up to a
+multiple of 0.432 um, which holds whole sites and M5 tracks, and the height to whole pairs of
+rows, which gives 141.264 x 197.640 um and 52.8%. The floorplan script still derives the core
+from the synthesized area, with room for the scan flops and 6% for repair, and reports that
+figure beside the fixed outline.
 
 Keep-out
 --------
@@ -707,12 +718,15 @@ M5       straps 0.12 um wide at a 10.8 um pitch, and over each macro at a 2.16 u
          which reach the macros' M4 supply pins
 M6       straps 0.288 um wide at a 10.8 um pitch
 M7       grid vias only
-M8, M9   straps 1.6 um wide at a 21.6 um pitch, which are the block's supply pins
+M8       straps 1.6 um wide at a 10.8 um pitch
+M9       straps 1.6 um wide at a 21.6 um pitch, which are the block's supply pins
 =======  ================================================================================
 
 The M5 straps reach M8 through via stacks whose M6 and M7 pads are only as tall as four cuts,
 because M6 shapes may not exceed 640 nm across the layer's direction and a full stack under the
-1.6 um M8 strap would be 1.5 um tall.
+1.6 um M8 strap would be 1.5 um tall. The straps over the macros have such stacks too. The
+macros draw about four fifths of the block's power, and without them their current ran out over
+M6 to the nearest core strap, which dropped 10.8% (run r04).
 
 Signals route on M1 to M7. The static drop limit is 2.5% of the supply on each rail. The
 analysis takes 3 mW for each store macro and 1.2 mW for each list macro, all active every

@@ -60,3 +60,87 @@ proc crossing_arrivals {crossing corner} {
 proc arrival_range {times} {
   return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
+
+# spread of the crossing registers of both clocks at one corner: {first last}
+proc crossing_spread {crossing corner} {
+  set all_times {}
+  dict for {clock times} [crossing_arrivals $crossing $corner] {
+    lappend all_times {*}[dict values $times]
+  }
+  return [arrival_range $all_times]
+}
+
+# early crossing registers behind delay buffers on their leaf nets, once the wires are extracted, in
+# rounds of smaller groups, since a buffer adds less delay with fewer registers. A buffer that takes one
+# of its registers more than the overshoot past the latest crossing register is taken out again.
+proc trim_crossings {crossing corner window overshoot group_sizes buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  lassign [crossing_spread $crossing $corner] first target
+  set kept 0
+  foreach group_size $group_sizes {
+    set early {}
+    dict for {clock times} [crossing_arrivals $crossing $corner] {
+      dict for {name time} $times {
+        if {$time < $target - $window} {
+          set iterm [sta::sta_to_db_pin [get_pins $name]]
+          lassign [[$iterm getInst] getLocation] x y
+          dict lappend early [[$iterm getNet] getName] [list $x $y $name]
+        }
+      }
+    }
+    set buffers {}
+    dict for {net entries} $early {
+      set entries [lsort -integer -index 0 $entries]
+      for {set start 0} {$start < [llength $entries]} {incr start $group_size} {
+        set group [lrange $entries $start [expr {$start + $group_size - 1}]]
+        set names {}
+        set x 0
+        set y 0
+        foreach entry $group {
+          lassign $entry px py name
+          lappend names $name
+          set x [expr {$x + $px}]
+          set y [expr {$y + $py}]
+        }
+        set count [llength $group]
+        insert_buffer -net $net -load_pins [get_pins $names] -buffer_cell $buffer_cell \
+          -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
+          -buffer_name crossing_eco_delay -net_name crossing_eco_delay_net
+        set driver [[[sta::sta_to_db_pin [get_pins [lindex $names 0]]] getNet] getFirstOutput]
+        lappend buffers [list [$driver getInst] [$block findNet $net] $names]
+      }
+    }
+    set times {}
+    dict for {clock clock_times} [crossing_arrivals $crossing $corner] {
+      set times [dict merge $times $clock_times]
+    }
+    set removed 0
+    foreach entry $buffers {
+      lassign $entry buffer leaf names
+      set late 0
+      foreach name $names {
+        if {[dict get $times $name] > $target + $overshoot} {
+          set late 1
+        }
+      }
+      if {!$late} {
+        incr kept
+        continue
+      }
+      set output [[$buffer findITerm Y] getNet]
+      foreach name $names {
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
+    }
+    lassign [crossing_spread $crossing $corner] first last
+    puts [format "crossings: groups of %d, %d delay buffers kept and %d taken out again, crossing registers %.1f to %.1f ps" \
+      $group_size [expr {[llength $buffers] - $removed}] $removed $first $last]
+  }
+  return $kept
+}

@@ -8,14 +8,30 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/5_route.spef
 }
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 
 # the routed database passes unchanged when both corners meet the margins on its own extraction
 set_case_analysis 0 [get_ports scan_enable]
 set setup_worst [expr {1e12 * min([sta::worst_slack_scene [sta::find_scene slow] max], [sta::worst_slack_scene [sta::find_scene fast] max])}]
 unset_case_analysis [get_ports scan_enable]
 set hold_worst [expr {1e12 * min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
-puts [format "eco: routed database, worst setup %.1f ps, worst hold %.1f ps" $setup_worst $hold_worst]
-if {$setup_worst >= $eco_setup_margin && $hold_worst >= $eco_hold_margin} {
+
+source flow/crossings.tcl
+set crossing [crossing_clock_pins]
+lassign [crossing_spread $crossing slow] crossing_first crossing_last
+puts [format "eco: crossing registers of both clocks %.1f to %.1f ps at the slow corner" $crossing_first $crossing_last]
+set crossing_trim [expr {$crossing_last - $crossing_first > $eco_crossing_window}]
+set slow_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $eco_clock_slew_limit} {
+    lappend slow_clock_pins $pin
+  }
+}
+tee -quiet -variable electrical {report_check_types -max_slew -max_capacitance -violators}
+set electrical_misses [regexp -all {VIOLATED} $electrical]
+puts [format "eco: routed database, worst setup %.1f ps, worst hold %.1f ps, %d slew and capacitance misses, %d clock pins over %.0f ps" \
+  $setup_worst $hold_worst $electrical_misses [llength $slow_clock_pins] $eco_clock_slew_limit]
+if {$setup_worst >= $eco_setup_margin && $hold_worst >= $eco_hold_margin && $electrical_misses == 0 && !$crossing_trim && [llength $slow_clock_pins] == 0} {
   puts "eco: nothing to repair"
   write_db $build/5_3_eco.odb
   file copy -force $build/5_route.spef $build/5_3_eco.spef
@@ -32,10 +48,44 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# a register far out on its leaf net gets a buffer beside it, since clock pins are held to 60 ps at the
+# typical corner
+foreach pin $slow_clock_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [[$iterm getInst] getLocation] x y
+  insert_buffer -net [[$iterm getNet] getName] -load_pins $pin -buffer_cell $crossing_delay_buffer \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_slew_buffer -net_name clock_slew_net
+  puts "eco: [get_full_name $pin] at [format %.1f [get_property $pin slew_max]] ps of clock slew gets a buffer"
+}
+
+# the trees' estimates before routing miss their extracted spread at the crossings by 10 ps and more
+if {$crossing_trim} {
+  trim_crossings $crossing slow $eco_crossing_window $crossing_overshoot $eco_crossing_groups $crossing_delay_buffer
+  lassign [crossing_spread $crossing slow] crossing_first crossing_last
+  puts [format "eco: crossing registers %.1f to %.1f ps at the slow corner, the new clock wires unextracted" \
+    $crossing_first $crossing_last]
+}
 set setup_margin $eco_setup_margin
 set hold_margin $eco_hold_margin
+# slew on the extracted wires: a few high-fanout nets pass at global route and miss once routed
+repair_design
 source flow/repair_timing.tcl
+
+# only new and resized cells move, so that the routing of the rest stands
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # nets of new, resized or moved cells are routed again
 set changed 0
@@ -60,7 +110,34 @@ foreach inst [$block getInsts] {
 puts "eco: $changed cells changed, [dict size $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
 
-detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+# a pin next to a new cell can lose its access point (DRT-1231): the nets of its cell are routed again too
+set attempt 0
+while 1 {
+  incr attempt
+  if {![catch {tee -variable route_log [list detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1]} message]} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$attempt >= 3 || [llength $pins] == 0} {
+    error "eco: detailed route failed ($message)"
+  }
+  global_route -start_incremental
+  foreach {line pin} $pins {
+    regsub {/[^/]+$} $pin {} inst_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $inst_name behind $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: nets of $inst_name routed again, $pin had no access point"
+  }
+  global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
+}
 filler_placement $filler_cells
 check_placement -verbose
 check_macros

@@ -46,7 +46,10 @@ set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $aspect_ratio * $c)) / (2.0 * $
 set die_width [expr {ceil($die_width / 0.432) * 0.432}]
 set die_height [expr {round($aspect_ratio * $die_width / 0.54) * 0.54}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, %d flops, planned cells %.1f um2" $cell_area $macro_area $flops $planned_cells]
-puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
+puts [format "floorplan: die %.3f x %.3f um from the synthesized area" $die_width $die_height]
+# the outline is fixed at RTL freeze
+lassign $frozen_die die_width die_height
+puts [format "floorplan: die %.3f x %.3f um, fixed at RTL freeze" $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -226,7 +229,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -239,6 +242,9 @@ define_pdn_grid -name ram -macro -cells $rams -halo [list $macro_halo $macro_hal
 add_pdn_stripe -grid ram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid ram -layers {M4 M5}
 add_pdn_connect -grid ram -layers {M5 M6}
+# the macros draw four fifths of the power: their straps reach M8 directly, or the path runs out over M6
+# to the nearest core strap and drops 10%
+add_pdn_connect -grid ram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 pdngen
 
 # no grid via in the keep-out, nor the via pads that stacks leave there

@@ -2,6 +2,8 @@
 set aspect_ratio 1.4
 set core_margin 2.16
 set utilization_range {0.51 0.55}
+# placed cells, taps and macros at RTL freeze at 53% of the core, at 1.4:1 on the site and row grid
+set frozen_die {141.264 197.640}
 
 # keep-out for the process and thermal monitor
 set keepout_size 12.0
@@ -60,3 +62,8 @@ foreach vt {L SL R} {
 # timing eco on the routed database
 set eco_setup_margin 0.0
 set eco_hold_margin 5.0
+# crossing registers of both clocks on the extracted trees, in ps
+set eco_crossing_window 12.0
+set eco_crossing_groups {6 3 1 1}
+# register clock pins at the slow corner, for the 60 ps at the typical corner
+set eco_clock_slew_limit 55.0
