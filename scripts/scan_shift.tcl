@@ -38,14 +38,24 @@ proc cell_kind {master} {
   return flop
 }
 
-# netlist as written from the database
-write_verilog $work/netlist.v
+# netlist as written from the database, without fill, taps and endcaps, which have no model
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $work/netlist.v
 
 # kit flavours other than R get a wrapper around the R model. Flop outputs get 1 ps, because the models
 # have none and a flop behind more clock buffers could otherwise take its neighbour's new value.
 set used {}
 foreach inst [$block getInsts] {
-  dict set used [[$inst getMaster] getName] [$inst getMaster]
+  if {[[$inst getMaster] getName] ni $physical} {
+    dict set used [[$inst getMaster] getName] [$inst getMaster]
+  }
 }
 set cells [open $work/cells.v w]
 puts $cells "`timescale 1ns/1ps"
