@@ -14,13 +14,16 @@ ADDER_MAP = 0
 CARRY_MAP = kogge-stone
 ABC_SLVT = 1
 
+# timing eco on the routed database: on, or off to pass it unchanged
+ECO = on
+
 # floorplan and placement
 UTILIZATION = 0.53
 REPAIR_MARGIN = 0.06
 PLACE_DENSITY = 0.60
 
 export PYTHON_EXE DESIGN BUILD THREADS LANES RTL_LIST FUNC_SDC SHIFT_SDC PLATFORM_DIR CLOCK_PERIOD_PS
-export ADDER_MAP CARRY_MAP ABC_SLVT UTILIZATION REPAIR_MARGIN PLACE_DENSITY
+export ADDER_MAP CARRY_MAP ABC_SLVT UTILIZATION REPAIR_MARGIN PLACE_DENSITY ECO
 export TMPDIR = /tmp
 
 RTL_FILES := $(shell grep -v '^\#' $(RTL_LIST))
@@ -103,7 +106,7 @@ clean:
 
 # project's own sign-off scripts on the final layout
 SIGNOFF_DB = $(BUILD)/6_final.odb
-.PHONY: ci signoff own-checks test-own-checks check-scan-shift check-four-state check-vt-share check-clock-skew
+.PHONY: ci signoff own-checks test-own-checks check-scan-shift check-four-state check-vt-share check-clock-skew check-floorplan-final
 
 check-scan-shift:
 	scripts/scan_shift.sh $(SIGNOFF_DB)
@@ -114,8 +117,10 @@ check-vt-share:
 check-clock-skew:
 	SKEW_DB=$(SIGNOFF_DB) $(OPENROAD) scripts/clock_skew.tcl
 
-own-checks: check-four-state check-scan-shift check-vt-share check-clock-skew
+check-floorplan-final:
 	$(MAKE) check-floorplan CHECK_DB=$(SIGNOFF_DB)
+
+own-checks: check-four-state check-scan-shift check-vt-share check-clock-skew check-floorplan-final
 
 # each own check must fail once on a bad input
 test-own-checks:
@@ -136,7 +141,7 @@ ci:
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) final
-	status=0; $(MAKE) own-checks || status=1; signoff run signoff/vps.toml -j $(THREADS) || status=1; exit $$status
+	status=0; $(MAKE) -k own-checks || status=1; signoff run signoff/vps.toml -j $(THREADS) || status=1; exit $$status
 
 # a stage reruns when the content of its inputs or of the settings changes, not their dates
 SETTINGS = $(DESIGN) $(LANES) $(CLOCK_PERIOD_PS) $(ADDER_MAP) $(CARRY_MAP) $(ABC_SLVT) $(UTILIZATION) $(REPAIR_MARGIN) $(PLACE_DENSITY)
@@ -163,8 +168,9 @@ $(BUILD)/stamps/route.sum: flow/route.tcl $(STAGE_SCRIPTS) FORCE
 $(BUILD)/stamps/final.sum: flow/final.tcl flow/stream.py flow/layout_image.py $(STAGE_SCRIPTS) FORCE
 	@$(content_sum)
 
-$(BUILD)/stamps/eco.sum: flow/eco.tcl $(STAGE_SCRIPTS) FORCE
-	@$(content_sum)
+# the eco switch changes this stage alone
+$(BUILD)/stamps/eco.sum: flow/eco.tcl flow/crossings.tcl $(STAGE_SCRIPTS) FORCE
+	@mkdir -p $(@D); { echo '$(SETTINGS) eco $(ECO)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 .PHONY: FORCE
 FORCE:

@@ -31,8 +31,13 @@ tee -quiet -variable electrical {report_check_types -max_slew -max_capacitance -
 set electrical_misses [regexp -all {VIOLATED} $electrical]
 puts [format "eco: routed database, worst setup %.1f ps, worst hold %.1f ps, %d slew and capacitance misses, %d clock pins over %.0f ps" \
   $setup_worst $hold_worst $electrical_misses [llength $slow_clock_pins] $eco_clock_slew_limit]
-if {$setup_worst >= $eco_setup_margin && $hold_worst >= $eco_hold_margin && $electrical_misses == 0 && !$crossing_trim && [llength $slow_clock_pins] == 0} {
-  puts "eco: nothing to repair"
+set clean [expr {$setup_worst >= $eco_setup_margin && $hold_worst >= $eco_hold_margin && $electrical_misses == 0 && !$crossing_trim && [llength $slow_clock_pins] == 0}]
+if {$clean || $::env(ECO) eq "off"} {
+  if {$clean} {
+    puts "eco: nothing to repair"
+  } else {
+    puts "eco: off, the routed database passes unchanged with what is listed above"
+  }
   write_db $build/5_3_eco.odb
   file copy -force $build/5_route.spef $build/5_3_eco.spef
   set report_file $build/reports/5_3_eco.rpt
@@ -137,6 +142,12 @@ while 1 {
     puts "eco: nets of $inst_name routed again, $pin had no access point"
   }
   global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
+}
+set drc [open $build/reports/5_3_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+close $drc
+if {$violations > 0} {
+  error "eco: $violations router violations left after the repair's detailed route"
 }
 filler_placement $filler_cells
 check_placement -verbose

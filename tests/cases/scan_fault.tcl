@@ -44,7 +44,15 @@ switch $::env(FAULT) {
     [$flop findITerm SI] disconnect
     [$flop findITerm SI] connect [tie_low]
     puts "scan_fault: scan input of [$flop getName] tied low"
-    write_verilog $::env(BAD_NETLIST)
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+          lappend physical [$master getName]
+        }
+      }
+    }
+    write_verilog -remove_cells $physical $::env(BAD_NETLIST)
   }
   unchained {
     # one flop left out: the chain skips it, and its scan input is tied low
@@ -60,14 +68,25 @@ switch $::env(FAULT) {
     # chain 1 hung behind chain 0, which gives one chain of both lengths
     set out_buffer [[[[$block findBTerm "scan_out\[0\]"] getNet] getFirstOutput] getInst]
     set end_net [[$out_buffer findITerm A] getNet]
+    # through the port buffer to the first scan input
     set first_load ""
-    foreach iterm [[[$block findBTerm "scan_in\[1\]"] getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set first_load $iterm
+    set net [[$block findBTerm "scan_in\[1\]"] getNet]
+    for {set depth 0} {$depth < 4 && $first_load eq ""} {incr depth} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set first_load $iterm
+        } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+          set next [[[$iterm getInst] findITerm Y] getNet]
+        }
       }
+      if {$next eq ""} {
+        break
+      }
+      set net $next
     }
     if {$first_load eq ""} {
-      error "scan_fault: scan_in\[1\] feeds no scan input directly"
+      error "scan_fault: scan_in\[1\] feeds no scan input through buffers"
     }
     [$out_buffer findITerm A] disconnect
     [$out_buffer findITerm A] connect [tie_low]
