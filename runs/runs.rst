@@ -13,9 +13,12 @@ r01   ec97570    synthesis                 n/a    n/a    n/a     n/a       n/a  
 r02   c4acefb    placement (CI)            +25.1  0      -10.1   n/a       n/a    6,516
 r03   c4acefb    GDS and full sign-off     +28.3  0      -2.9    0         0      7,031
 r04   b8bd6df    RTL freeze, sign-off      +29.2  0      +0.0    0         0      7,007
+r05   04763ff    GDS, recorded sign-off    +30.7  0      +2.0    0         0      7,006
 ====  =========  ========================  =====  =====  ======  ========  =====  ==============
 
 r02's hold figure is with ideal clocks, before the tree; the tree stage repairs it. r03's DRC
 column is the router's count; the sign-off deck found 51 markers in two rules (r03 record).
 r04's figures are the sign-off command's on the layout that the final stage wrote from the
 routed database, without the ECO stage (r04 record).
+r05's layout was taken through the final stage without the ECO stage, whose route failed
+(r05 record). ``layout.png`` is r05's final layout, drawn by ``flow/layout_image.py``.
