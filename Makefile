@@ -14,8 +14,9 @@ ADDER_MAP = 0
 CARRY_MAP = kogge-stone
 ABC_SLVT = 1
 
-# timing eco on the routed database: on, or off to pass it unchanged
-ECO = on
+# timing eco on the routed database: off passes it unchanged, as the signed-off run r05 was built;
+# on repairs and routes every net again, and misses hold and port skew yet (r06)
+ECO = off
 
 # floorplan and placement
 UTILIZATION = 0.53

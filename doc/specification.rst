@@ -745,8 +745,8 @@ the ``axi_aclk`` root delay that tree until its latest crossing register is no e
 core tree's. Crossing registers of either clock that still arrive more than 15 ps before the
 latest one are then moved behind a delay buffer on their leaf net, at most six registers to a
 buffer, in up to four rounds. The latest arrival is held fixed, and a register that its buffer
-would push more than 3 ps past it stays on its leaf. The estimates before routing are 10 to
-35 ps off the extracted trees, so the ECO stage repeats the trim on the routed database with
-its extraction, within 12 ps, in groups of six, three and one register. The same stage puts a
-buffer beside any register clock pin over 55 ps of slew at the slow corner. The project's skew
-script measures the result on the final layout, pair by pair.
+would push more than 3 ps past it stays on its leaf. The estimates before routing are 10 to 35
+ps off the extracted trees, so the ECO stage, when it is on, repeats the trim on the routed
+database with its extraction, within 12 ps, in groups of six, three and one register. The same
+stage puts a buffer beside any register clock pin over 55 ps of slew at the slow corner. The
+project's skew script measures the result on the final layout, pair by pair.

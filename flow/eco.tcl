@@ -92,57 +92,27 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# nets of new, resized or moved cells are routed again
+# what the repair changed
 set changed 0
-set rerouted {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $rerouted [$net getName]]} {
-      dict set rerouted [$net getName] 1
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    incr changed
   }
 }
-puts "eco: $changed cells changed, [dict size $rerouted] nets routed again"
+puts "eco: $changed cells changed"
 global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
 
-# a pin next to a new cell can lose its access point (DRT-1231): the nets of its cell are routed again too
-set attempt 0
-while 1 {
-  incr attempt
-  if {![catch {tee -variable route_log [list detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1]} message]} {
-    break
+# every net is routed again from new guides: an incremental route of the changed nets stopped at
+# DRT-1231 on unchanged flip-flops in r04 and r05, and its retry left 649 violations
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$attempt >= 3 || [llength $pins] == 0} {
-    error "eco: detailed route failed ($message)"
-  }
-  global_route -start_incremental
-  foreach {line pin} $pins {
-    regsub {/[^/]+$} $pin {} inst_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "eco: no instance $inst_name behind $pin"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: nets of $inst_name routed again, $pin had no access point"
-  }
-  global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
 }
+global_route -congestion_report_file $build/reports/5_3_eco_congestion.rpt
+detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
 set drc [open $build/reports/5_3_eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $drc]]
 close $drc

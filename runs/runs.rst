@@ -14,6 +14,7 @@ r02   c4acefb    placement (CI)            +25.1  0      -10.1   n/a       n/a  
 r03   c4acefb    GDS and full sign-off     +28.3  0      -2.9    0         0      7,031
 r04   b8bd6df    RTL freeze, sign-off      +29.2  0      +0.0    0         0      7,007
 r05   04763ff    GDS, recorded sign-off    +30.7  0      +2.0    0         0      7,006
+r06   04763ff+   ECO on r05, sign-off      +28.0  0      -5.6    0         0      7,246
 ====  =========  ========================  =====  =====  ======  ========  =====  ==============
 
 r02's hold figure is with ideal clocks, before the tree; the tree stage repairs it. r03's DRC
@@ -22,3 +23,5 @@ r04's figures are the sign-off command's on the layout that the final stage wrot
 routed database, without the ECO stage (r04 record).
 r05's layout was taken through the final stage without the ECO stage, whose route failed
 (r05 record). ``layout.png`` is r05's final layout, drawn by ``flow/layout_image.py``.
+r06 ran the ECO stage of the commit after its record on r05's routed database; its setup and
+cell area are the flow's figures, its hold the sign-off command's (r06 record).
