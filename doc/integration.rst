@@ -115,7 +115,7 @@ The block has ten scan chains, each from ``scan_in[n]`` to ``scan_out[n]``.
 =====  ============  ==================
 chain  clock         flops
 =====  ============  ==================
-0-8    ``core_clk``  about 733 each
+0-8    ``core_clk``  about 768 each
 9      ``axi_aclk``  about 350
 =====  ============  ==================
 

@@ -232,6 +232,10 @@ bits   field             access  reset           description
 [8:4]  ERROR_CAUSE       RO      0, AXI reset    the rules that refused the last commit request
 =====  ================  ======  ==============  ==================================================
 
+``CREDIT_OVERFLOWn`` is set at the ``core_clk`` edge after the edge at which the credit is
+ignored, so a read taken at an ``axi_aclk`` edge R reports the credits ignored up to two
+``core_clk`` edges before R.
+
 Each ERROR_CAUSE bit stands for one commit rule, as defined in the Viewport Splitter
 Specification, Commit rules.
 
@@ -305,10 +309,14 @@ Commit
 The CONTROL write that requests a commit is taken at an ``axi_aclk`` edge E. At E the previous
 COMMIT_ERROR and ERROR_CAUSE are cleared. When the shadow set breaks a rule, COMMIT_ERROR and the
 bits of the failing rules are set at E instead, and nothing else changes. Otherwise
-``COMMIT_BUSY`` is set at E, and ``primitive_ready`` is low from the core cycle after E until the
-active set has been updated. ``COMMIT_BUSY`` returns to 0 a few cycles after that. Primitives
-accepted at or before E are processed with the old set and all later ones with the new set. The
-full procedure is given in the Viewport Splitter Specification, Commit procedure.
+``COMMIT_BUSY`` is set at E. In the core cycle after E, ``primitive_ready`` is still unaffected
+by the commit, and it is low from the second core cycle after E until every unit has loaded the
+new set. Primitives accepted at or before the first ``core_clk`` edge after E are processed with
+the old set and all later ones with the new set. With an empty pipeline the units load the new
+set at the fourth ``core_clk`` edge after E, ``primitive_ready`` can rise in the cycle after it,
+and the first read that returns ``COMMIT_BUSY`` as 0 is taken at the fourth ``axi_aclk`` edge
+after E. The full procedure, edge by edge, is given in the Viewport Splitter Specification,
+Commit procedure.
 
 Resets
 ======
@@ -339,9 +347,10 @@ record freed and a new record allocated in one cycle        The allocation takes
                                                             allocated from the second cycle after it.
 AXI read and write taken at the same edge                   Both are served. On the same register the read
                                                             returns the value before the write.
-commit request against live primitive traffic               Primitives accepted at or before the CONTROL
-                                                            write's edge use the old set, later ones the new
-                                                            set. ``primitive_ready`` is low in between.
+commit request against live primitive traffic               Primitives accepted at or before the first
+                                                            ``core_clk`` edge after the CONTROL write's edge
+                                                            use the old set, later ones the new set.
+                                                            ``primitive_ready`` is low in between.
 shadow set or CONTROL written while a commit is busy        Discarded and answered with SLVERR.
 STATUS W1C write or any read while ``COMMIT_BUSY`` is 1     Served normally.
 credit pulse and a pick on one port in the same cycle       The counter is unchanged, unless it holds
@@ -351,27 +360,34 @@ credit pulse while all ``CREDITS`` slots are free           Ignored, and ``CREDI
                                                             ``CREDITS`` - 1 and the flag is set.
 credit pulse while the core ports are closed                Ignored.
 W1C clear of ``CREDIT_OVERFLOWn`` and a new overflow        The clear acts at the first ``core_clk`` edge
-                                                            after the AXI edge that takes the write. An
-                                                            overflow in the cycle ending at that edge wins,
-                                                            and the flag stays set. An overflow in the next
-                                                            core cycle sets it again.
+                                                            after the AXI edge W that takes the write. A
+                                                            credit ignored at W, in the cycle ending at the
+                                                            write's edge, wins, and the flag stays set. A
+                                                            credit ignored in either of the next two core
+                                                            cycles sets it again one core edge later.
 transfer in the cycle before a reset is first sampled low   It completes at that edge and is then discarded
                                                             with the domain's state. An AXI access taken
                                                             then gets no response.
 transfer offered in the first cycle after a reset ends      Taken when the ports open, in the cycle after
                                                             the second edge that samples the reset high.
-core reset during a commit, with the request still set      The active set returns to its reset value, and
-at the edge that resets the core logic                      the core makes the copy again after the reset,
-                                                            with ``primitive_ready`` low until then. This
-                                                            holds also when a copy was made before the
-                                                            reset but no AXI edge has yet seen it.
-core reset after an AXI edge has seen the copy              The commit counts as done, ``COMMIT_BUSY``
-                                                            falls, and the reset set stays active.
+core reset during a commit, before an AXI edge has seen     The active set returns to its reset value, and
+the acknowledge at or before the edge that resets the core  the core makes the commit again after the reset,
+logic                                                       with ``primitive_ready`` low until then. This
+                                                            holds also when the units had loaded the new set
+                                                            before the reset.
+core reset after an AXI edge has seen the acknowledge       The commit counts as done, ``COMMIT_BUSY``
+                                                            falls, and the reset set stays active. When that
+                                                            AXI edge is the one that resets the core logic,
+                                                            ``primitive_ready`` stays low in the first cycle
+                                                            after it.
 AXI reset during a commit                                   The request is cleared and ``COMMIT_BUSY`` reads
-                                                            0. A copy made at a core edge up to and
-                                                            including the first ``axi_aclk`` edge that
-                                                            samples the reset low stands, and a later one
-                                                            never happens.
+                                                            0. A copy into the active set made at a core
+                                                            edge up to and including the first ``axi_aclk``
+                                                            edge that samples the reset low stands, and the
+                                                            units load it at the next core edge. A later
+                                                            copy never happens. A ``primitive_ready`` held
+                                                            low by the commit can rise from the second core
+                                                            cycle after that ``axi_aclk`` edge.
 both resets together, in either order                       Each domain behaves as under its own reset.
 copies of different regions on one port                     Order free.
 copies of one region                                        Acceptance order.

@@ -287,7 +287,7 @@ Binner
 
 The binner clamps the box, compares it with the owned ranges and forms the nine-bit region
 mask and the clip flags of every region, all in one cycle. It keeps the owned ranges of the
-active set, computed at the commit. The record index comes from one of two candidate
+active set, computed when it loads its local copy. The record index comes from one of two candidate
 registers, which the list manager fills ahead of time with the lowest free index, so the
 acceptance selects a register and never waits for the search of the free bitmap. The
 binner-stage register holds the primitive until the store arbiter grants its write, and the
@@ -372,17 +372,20 @@ copy, and a credit counter. The counter starts at ``CREDITS`` (parameter, 8) aft
 reset, is decremented by a pick and is incremented by a credit pulse. A pulse that arrives
 while the counter holds ``CREDITS`` is ignored and sets the sticky status bit
 ``CREDIT_OVERFLOWn``. This holds also when a pick takes a credit in the same cycle, in which
-case the counter ends at ``CREDITS`` - 1. A credit returned in one cycle can be used by a pick
-from the next cycle on. Copies of one region leave in acceptance order. Copies of different
-regions on one port leave in the schedulers' order.
+case the counter ends at ``CREDITS`` - 1. The output stage registers the ignored pulse, and the
+flag itself is kept with the status in the configuration unit (Clocking). A credit returned in
+one cycle can be used by a pick from the next cycle on. Copies of one region leave in
+acceptance order. Copies of different regions on one port leave in the schedulers' order.
 
 Configuration
 =============
 
 An AXI4-Lite slave with 32-bit data holds the shadow set in the ``axi_aclk`` domain. The active
-set and every unit's local copy of the fields it reads are in the ``core_clk`` domain. The
-register map is summarized below and defined in full in the Interface Specification, Register
-map.
+set is held in the configuration unit in the ``core_clk`` domain. The binner, the drain
+schedulers and the lanes each keep a local copy of the fields they read, which they load from
+the active set, never from the shadow set. Every register that launches or captures a path
+between the two clocks is part of the configuration unit (Clocking). The register map is
+summarized below and defined in full in the Interface Specification, Register map.
 
 =============  =========  ==================================================================
 offset         name       content
@@ -429,21 +432,45 @@ are defined only when SCALE is clear.
 Commit procedure
 ----------------
 
-1. The CONTROL write requesting a commit is taken at an ``axi_aclk`` edge E while
-   ``COMMIT_BUSY`` is 0. At E the previous error status is cleared and the rules are checked.
-   A refused set only sets the error status. A legal set raises the commit request, and
-   ``COMMIT_BUSY`` reads 1.
-2. While ``COMMIT_BUSY`` is 1, from E until step 5, the shadow set is frozen. Writes to the shadow
-   registers and to CONTROL are discarded and answered with SLVERR.
-3. From the core cycle after E, ``primitive_ready`` is low. Primitives accepted at or before E
-   are processed with the old set, and every primitive accepted after E uses the new one.
-4. The core waits until the pipeline is empty, with no primitive in the input and binner stages,
-   no live record, and no copy in a store read, a lane or an output register. It then copies the
-   shadow set into the active set and every local copy in one core cycle and resumes accepting.
-   No copy can see a mixed configuration.
-5. ``COMMIT_BUSY`` returns to 0 after the AXI domain has seen the copy and the core has seen the
-   request drop. The request and its acknowledge form a four-phase handshake between the two
-   synchronous domains.
+The commit is a four-phase handshake between the two synchronous domains. The request is raised
+in the AXI domain, and the core answers with an acknowledge once the new set is loaded. Edges
+below are ``core_clk`` edges counted from the ``axi_aclk`` edge E that takes the CONTROL write,
+so E + 2, E + 4 and so on are also ``axi_aclk`` edges. I is the first core edge at which the
+commit control finds the pipeline empty, with no primitive in the input and binner stages, no
+live record, and no copy in a store read, a lane or an output register.
+
+====  ===============================  ============================================================
+step  edge                             event
+====  ===============================  ============================================================
+1     E                                The CONTROL write is taken while ``COMMIT_BUSY`` is 0. The
+                                       previous error status is cleared and the rules are checked
+                                       on the shadow set. A refused set only sets the error
+                                       status. A legal set sets the request register.
+2     E + 1                            The core's request register samples the request.
+                                       ``primitive_ready`` is low from the cycle after E + 1.
+3     I, at least E + 2                The commit control registers the empty pipeline.
+4     I + 1                            The shadow set is copied into the active set.
+5     I + 2                            Every unit loads its local copy from the active set, and the
+                                       acknowledge is raised. ``primitive_ready`` can be high
+                                       again from the cycle after I + 2.
+6     A, the first ``axi_aclk`` edge   The AXI domain samples the acknowledge and clears the
+      after I + 2 (I + 3 or I + 4)     request.
+7     A + 1                            The core sees the request drop and clears the acknowledge.
+8     A + 2                            ``COMMIT_BUSY`` reads 0 in a read taken at this
+                                       ``axi_aclk`` edge or later.
+====  ===============================  ============================================================
+
+``COMMIT_BUSY`` is the request or the acknowledge, so a read taken at an ``axi_aclk`` edge from
+E + 2 to A returns 1. While it is 1, the shadow set is frozen. Writes to the shadow registers and
+to CONTROL taken at the ``axi_aclk`` edges from E + 2 to A are discarded and answered with
+SLVERR, and such writes are taken again from A + 2.
+
+Primitives accepted at or before E + 1 are processed with the old set, none is accepted from
+E + 2 to I + 2, and every primitive accepted after I + 2 uses the new one. The local copies
+change only while the pipeline is empty, so no copy can see a mixed configuration. With an empty
+pipeline, I is E + 2, the active set is loaded at E + 3, the local copies at E + 4, A is E + 6,
+and the first read that returns ``COMMIT_BUSY`` as 0 is taken at E + 8, the fourth ``axi_aclk``
+edge after E.
 
 A commit waits for every queued copy to leave, so it completes only while the rasterizers
 return credits. The outcome of a reset during a commit is given under Resets.
@@ -489,19 +516,25 @@ a reset of either side, as described below. Once both domains have been reset af
 the resets may be applied alone or together, in either order and with any overlap.
 
 A core reset alone clears the core's pipeline, lists, records and credit counters, returns the
-active set to its reset value and clears both ``CREDIT_OVERFLOWn`` bits. The shadow set and the
-rest of STATUS are kept. The core logic runs until E2, so a copy can still be made between E0
-and E2. What happens to a commit depends on the request at E2.
+active set and every local copy to the reset value and clears both ``CREDIT_OVERFLOWn`` bits.
+The shadow set and the rest of STATUS are kept. The core logic runs until E2, so the copy into
+the active set or the load of the local copies can still happen between E0 and E2, and at E2
+the reset takes precedence over both. The core's register of the commit request has no reset and
+keeps sampling the AXI domain's request, so what happens to a commit depends on whether an
+``axi_aclk`` edge at or before E2 has sampled the acknowledge. The acknowledge is raised at the
+core edge L that loads the local copies (step 5 of the commit procedure).
 
-* The request is still set at E2 when the copy has not been made, or when it has been made but
-  no ``axi_aclk`` edge has yet sampled the acknowledge. The core then makes the copy after the
-  reset, with an empty pipeline, and ``primitive_ready`` stays low until it does. The commit
-  completes with the committed set active, even if a copy was made before the reset. After a
-  copy this case arises only when E2 is the first core edge after the copy and is not an
-  ``axi_aclk`` edge.
-* When an ``axi_aclk`` edge at or before E2 has sampled the acknowledge, the request is already
-  dropped. The commit counts as done, ``COMMIT_BUSY`` falls, and the active set stays at its
-  reset value.
+* When no ``axi_aclk`` edge at or before E2 has sampled the acknowledge, the request is still
+  pending after E2. This is the case when L is not before E2, or when E2 is L + 1 and is not an
+  ``axi_aclk`` edge. The core then makes the commit again with an empty pipeline. It registers
+  the empty pipeline at E2 + 1, loads the active set at E2 + 2 and the local copies at E2 + 3,
+  and ``primitive_ready`` stays low until then. The commit completes with the committed set
+  active, even if the local copies had been loaded before the reset.
+* When an ``axi_aclk`` edge at or before E2 has sampled the acknowledge, the request is dropped.
+  The commit counts as done, ``COMMIT_BUSY`` falls, and the active set and the local copies stay
+  at their reset value. When that edge is E2 itself, the core's request register still holds the
+  request in the cycle after E2, so ``primitive_ready`` is low in that first open cycle and can
+  rise from the next one.
 
 Software therefore cannot tell from the timing alone which set is active after a core reset,
 and must commit again once ``COMMIT_BUSY`` is 0 unless the reset set is the one it wants.
@@ -509,16 +542,19 @@ and must commit again once ``COMMIT_BUSY`` is 0 unless the reset set is the one 
 An AXI reset alone returns the shadow set and the commit status to their reset values. The
 core reads the commit request only while the AXI ports are open, so it stops seeing the request
 after the first ``axi_aclk`` edge that samples the reset low (E0 in ``axi_aclk`` edges), and the
-request register itself is cleared at E2. A copy made at a core edge up to and including E0
-stands. A copy not made by then is cancelled and never happens. In either case the active set
-is one whole set, and the shadow set no longer matches it. The core keeps its active set and its
-traffic.
+request register itself is cleared at E2. A copy into the active set made at a core edge up to
+and including E0 stands, and the local copies are loaded from it at the next core edge. A copy
+not made by then is cancelled and never happens. In either case the active set is one whole set,
+and the shadow set no longer matches it. The core's request register drops at the core edge
+after E0, so a ``primitive_ready`` held low by the commit can rise from the cycle after that
+edge. The core keeps its active set and its traffic.
 
 At power-up every register is random, including the commit request. The core cannot tell a
 random request from a real one until the AXI domain has been reset, so ``axi_aresetn`` must be
 sampled low no later than the ``core_rst_n`` release is sampled (both together, the AXI reset
-first, or the core reset held until the AXI reset has been sampled). From then on either reset
-can be applied alone at any time.
+first, or the core reset held until the AXI reset has been sampled). The core's request register
+reads 0 from the core edge after that sample. From then on either reset can be applied alone at
+any time.
 
 The credit counters restart at ``CREDITS`` after a core reset, so the rasterizers' input queues
 are reset with ``core_rst_n`` and never alone, as the Integration Notes require.
@@ -537,15 +573,55 @@ clock          port        period                    domain
 Both clocks come from one PLL in the SoC, and every rising edge of ``axi_aclk`` coincides with a
 rising edge of ``core_clk``. The constraints create both clocks on their ports with a common
 origin, so the crossings are timed as synchronous paths of one core period, and no synchronizer
-or multicycle path is used. The shadow set, the commit request and the status clear pulses
-cross from the AXI domain to the core, and the commit acknowledge and the credit overflow flags
-cross back.
+or multicycle path is used.
 
-A W1C clear of ``CREDIT_OVERFLOWn`` crosses as a pulse one ``axi_aclk`` cycle long, which the
-core sees for two of its cycles. The output stage acts on the first of them only, so the flag
-clears at the first ``core_clk`` edge after the AXI edge that takes the write. An overflow in
-the cycle ending at that edge keeps the flag set, and an overflow in the second cycle of the
-pulse sets it again.
+Every register that launches or captures a path between the two clocks is part of the
+configuration unit (instance ``configuration``), so the crossing paths stay short and the two
+clock trees meet at one spot. No ``axi_aclk`` register lies outside that unit, and no
+``core_clk`` register outside it launches into or captures from an ``axi_aclk`` register. The
+``axi_aclk`` reset stage (instance ``configuration/axi_reset``) belongs to the unit too.
+
+===================  ===================================  ===========================================
+crossing             launched by                          captured by
+===================  ===================================  ===========================================
+shadow set           shadow registers (``axi_aclk``)      active set (``core_clk``)
+commit request       request register and the             the core's request register, the
+                     ``axi_aclk`` reset stage, whose      registers that load the local copies and
+                     open ports qualify the request       hold the acknowledge, and the clock gate of
+                                                          the active set (``core_clk``)
+status clear         clear pulse register (``axi_aclk``)  clear edge registers and the
+                                                          ``CREDIT_OVERFLOWn`` flags (``core_clk``)
+acknowledge          acknowledge register (``core_clk``)  request register, error status, write
+                                                          response, read data and the clock gates
+                                                          of the shadow registers (``axi_aclk``)
+overflow flags       ``CREDIT_OVERFLOWn`` flags           read data register (``axi_aclk``)
+                     (``core_clk``)
+===================  ===================================  ===========================================
+
+The output stage registers an ignored credit pulse, and the ``CREDIT_OVERFLOWn`` flag, which
+sits in the configuration unit, is set at the next core edge. For the timing below, an ignored
+credit at core edge t is a pulse on ``copyN_credit`` in the cycle that ends at t while the
+counter holds ``CREDITS`` and the core ports are open. The flag is set at t + 1, and a STATUS
+read taken at an ``axi_aclk`` edge R returns the flag as it stood after R - 1, which holds the
+credits ignored up to R - 2.
+
+A W1C clear of ``CREDIT_OVERFLOWn`` taken at an ``axi_aclk`` edge W crosses as a pulse one
+``axi_aclk`` cycle long. The core sees it in the two cycles that end at W + 1 and W + 2, and the
+configuration unit acts on the first of them only, so the flag is cleared at W + 1. A set and a
+clear at the same edge leave the flag set.
+
+=======================================  ==================================================
+ignored credit at core edge t            flag after the clear written at W
+=======================================  ==================================================
+W - 1 or earlier                         cleared at W + 1
+W, the cycle ending at the write's edge  set at W + 1 despite the clear
+W + 1, the first cycle of the pulse      cleared at W + 1 and set again at W + 2
+W + 2, the second cycle of the pulse     cleared at W + 1 and set again at W + 3
+=======================================  ==================================================
+
+A read taken at W returns the flag as it was before the clear. A read taken at W + 2 returns 0
+unless a credit was ignored at W, and a read taken at W + 4 or later also reports the credits
+ignored at W + 1 and W + 2.
 
 Setup uncertainty is 3% of each clock's period and hold uncertainty 8 ps. The SoC keeps the skew
 between the two clock pins within 20 ps, and the constraints add 20 ps of inter-clock
@@ -569,7 +645,7 @@ global placement. In the RTL, ``scan_in`` is read by nothing and ``scan_out`` is
 =====  ============  ==================
 chain  clock         flops
 =====  ============  ==================
-0-8    ``core_clk``  about 733 each
+0-8    ``core_clk``  about 768 each
 9      ``axi_aclk``  about 350
 =====  ============  ==================
 
@@ -588,21 +664,27 @@ unit            instances  gated registers                                      
 ==============  =========  =========================================================  =====
 input stage     1          main register, skid entry                                  2
 binner          1          binner-stage register                                      1
-lane            2          active copy of the set, input register, stages 2 and 3     8
+lane            2          local copy of the active set, input register, stages 2     8
+                           and 3
 output stage    2          output register                                            2
-configuration   1          SPLIT_X, SPLIT_Y, SCALE, PORT_MAP and the nine OFFSET_n    13
+configuration   1          SPLIT_X, SPLIT_Y, SCALE, PORT_MAP, the nine OFFSET_n and   14
+                           the active set
 ==============  =========  =========================================================  =====
 
-The configuration's gates are on ``axi_aclk`` and the others on ``core_clk``, 13 in each
-domain. A lane's active copy loads at a commit or a core reset, and a shadow register at a write
-to it or at an AXI reset.
+The configuration's 13 shadow register gates are on ``axi_aclk``, and its active-set gate and
+the others are on ``core_clk``, 14 in that domain. The active set loads at a commit's copy or a
+core reset, a lane's local copy one core cycle after that copy or at a core reset, and a shadow
+register at a write to it or at an AXI reset.
 
 RTL freeze
 ==========
 
 The RTL is frozen at commit 13a095d, whose RTL files are those of 5f84db6. After freeze an RTL
 change needs a reason from a report, a review or a failing test, which its commit gives. The
-outline below was fixed at freeze.
+skew report of run r06, whose crossing registers lay all over the die, led to one such change,
+in which the commit copies the shadow set into a core-domain active set in the configuration
+unit and the units load their local copies from it one core cycle later. The outline below was
+fixed at freeze.
 
 Size
 ====
@@ -735,10 +817,11 @@ cycle, which is 19.8 mW for the macros, and the cells at the workload run's acti
 Clock tree
 ----------
 
-The ``core_clk`` tree starts at its pin on the south edge, with clock wires estimated on M5,
-and the macros' clock pins are part of the register tree. The ``axi_aclk`` tree is balanced to
-the core tree within 30 ps at the crossing registers, the registers of either clock that launch
-into or capture from the other. Clock slew is at most 60 ps at the typical corner.
+The ``core_clk`` tree starts at its pin on the south edge, with clock wires estimated on M5, and
+the macros' clock pins are part of the register tree. The ``axi_aclk`` tree is balanced to the
+core tree within 30 ps at the crossing registers, the registers of either clock that launch into
+or capture from the other. All crossing registers sit in the configuration unit under the north
+edge. Clock slew is at most 60 ps at the typical corner.
 
 The tree builder balances each tree on its own, so the two are joined in two steps. Buffers at
 the ``axi_aclk`` root delay that tree until its latest crossing register is no earlier than the

@@ -51,19 +51,13 @@ module viewport_splitter #(
   // resets
   logic core_reset_n;
   logic core_ports_open;
-  logic axi_reset_n;
-  logic axi_ports_open;
 
   // configuration and commit
-  config_t shadow;
-  logic commit_request;
-  logic commit_request_open;
-  logic commit_done;
+  config_t active;
   logic commit_stall;
   logic config_load;
   logic pipeline_idle;
-  logic [1:0] credit_overflow;
-  logic [1:0] overflow_clear;
+  logic [1:0] extra_credit;
 
   // input stage and binner
   logic input_valid;
@@ -125,18 +119,12 @@ module viewport_splitter #(
     .ports_open(core_ports_open)
   );
 
-  vps_reset_stage axi_reset (
-    .clock(axi_aclk),
-    .reset_n(axi_aresetn),
-    .logic_reset_n(axi_reset_n),
-    .ports_open(axi_ports_open)
-  );
-
-  // configuration
+  // configuration, with every register that crosses between the two clocks
   vps_config configuration (
     .axi_clock(axi_aclk),
-    .axi_reset_n(axi_reset_n),
-    .axi_ports_open(axi_ports_open),
+    .axi_aresetn(axi_aresetn),
+    .core_clock(core_clk),
+    .core_reset_n(core_reset_n),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),
@@ -154,26 +142,12 @@ module viewport_splitter #(
     .axi_rready(axi_rready),
     .axi_rdata(axi_rdata),
     .axi_rresp(axi_rresp),
-    .shadow(shadow),
-    .commit_request(commit_request),
-    .commit_done(commit_done),
-    .credit_overflow(credit_overflow),
-    .overflow_clear(overflow_clear),
-    .scan_enable(scan_enable)
-  );
-
-  // the request register is random until the axi logic has been reset, which can be after the
-  // core leaves reset, so the core reads it only while the axi ports are open
-  assign commit_request_open = commit_request & axi_ports_open;
-
-  vps_commit_control commit (
-    .clock(core_clk),
-    .reset_n(core_reset_n),
-    .commit_request(commit_request_open),
-    .pipeline_idle(pipeline_idle),
-    .commit_stall(commit_stall),
+    .active(active),
     .config_load(config_load),
-    .commit_done(commit_done)
+    .commit_stall(commit_stall),
+    .pipeline_idle(pipeline_idle),
+    .extra_credit(extra_credit),
+    .scan_enable(scan_enable)
   );
 
   // the commit waits for every primitive from acceptance to its last copy
@@ -202,7 +176,7 @@ module viewport_splitter #(
     .reset_n(core_reset_n),
     .scan_enable(scan_enable),
     .config_load(config_load),
-    .shadow(shadow),
+    .active(active),
     .in_valid(input_valid),
     .in_data(input_data),
     .in_take(input_take),
@@ -223,7 +197,7 @@ module viewport_splitter #(
     .clock(core_clk),
     .reset_n(core_reset_n),
     .config_load(config_load),
-    .shadow_port_map(shadow.port_map),
+    .active_port_map(active.port_map),
     .free_index(free_index),
     .allocate(input_take),
     .record_dropped(record_dropped),
@@ -294,7 +268,7 @@ module viewport_splitter #(
       .reset_n(core_reset_n),
       .scan_enable(scan_enable),
       .config_load(config_load),
-      .shadow(shadow),
+      .active(active),
       .in_valid(lane_in_valid),
       .in_port(read_done_port),
       .in_region(read_done_region),
@@ -335,8 +309,7 @@ module viewport_splitter #(
       .copy_valid(copy_valid[port]),
       .copy_data(copy_data[port]),
       .credit_available(credit_available[port]),
-      .overflow(credit_overflow[port]),
-      .overflow_clear(overflow_clear[port]),
+      .extra_credit(extra_credit[port]),
       .busy(output_busy[port])
     );
   end

@@ -5,7 +5,7 @@ module vps_binner (
   input logic config_load,
   // the binner reads only the split lines and scales
   /* verilator lint_off UNUSEDSIGNAL */
-  input vps_pkg::config_t shadow,
+  input vps_pkg::config_t active,
   /* verilator lint_on UNUSEDSIGNAL */
   input logic in_valid,
   input logic [vps_pkg::EOD_BIT:0] in_data,
@@ -74,14 +74,14 @@ module vps_binner (
 
   assign reset_set = CONFIG_RESET;
 
-  // active split limits, loaded at a commit
+  // owned ranges of the active set, loaded a cycle after its copy
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       x_limits <= axis_limits(reset_set.x0, reset_set.x1, reset_set.kx);
       y_limits <= axis_limits(reset_set.y0, reset_set.y1, reset_set.ky);
     end else if (config_load) begin
-      x_limits <= axis_limits(shadow.x0, shadow.x1, shadow.kx);
-      y_limits <= axis_limits(shadow.y0, shadow.y1, shadow.ky);
+      x_limits <= axis_limits(active.x0, active.x1, active.kx);
+      y_limits <= axis_limits(active.y0, active.y1, active.ky);
     end
   end
 

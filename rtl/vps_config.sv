@@ -1,7 +1,8 @@
 module vps_config (
   input logic axi_clock,
-  input logic axi_reset_n,
-  input logic axi_ports_open,
+  input logic axi_aresetn,
+  input logic core_clock,
+  input logic core_reset_n,
   input logic axi_awvalid,
   output logic axi_awready,
   input logic [11:0] axi_awaddr,
@@ -19,11 +20,11 @@ module vps_config (
   input logic axi_rready,
   output logic [31:0] axi_rdata,
   output logic [1:0] axi_rresp,
-  output vps_pkg::config_t shadow,
-  output logic commit_request,
-  input logic commit_done,
-  input logic [1:0] credit_overflow,
-  output logic [1:0] overflow_clear,
+  output vps_pkg::config_t active,
+  output logic config_load,
+  output logic commit_stall,
+  input logic pipeline_idle,
+  input logic [1:0] extra_credit,
   input logic scan_enable
 );
 
@@ -36,6 +37,17 @@ module vps_config (
   localparam logic [9:0] SHADOW_FIRST_WORD = 10'd4;
   localparam int SHADOW_REGISTERS = 4 + REGIONS;
   localparam logic [9:0] SHADOW_LAST_WORD = SHADOW_FIRST_WORD + 10'(SHADOW_REGISTERS) - 10'd1;
+
+  // axi reset, registered at its pin beside the registers it resets
+  logic axi_reset_n;
+  logic axi_ports_open;
+
+  vps_reset_stage axi_reset (
+    .clock(axi_clock),
+    .reset_n(axi_aresetn),
+    .logic_reset_n(axi_reset_n),
+    .ports_open(axi_ports_open)
+  );
 
   logic write_enable;
   logic [9:0] write_word;
@@ -78,6 +90,8 @@ module vps_config (
   );
 
   // write decode
+  logic commit_request;
+  logic commit_done;
   logic commit_busy;
   logic shadow_word;
   logic control_write;
@@ -95,6 +109,7 @@ module vps_config (
   end
 
   // shadow registers: split lines, scales, port map, then one offset pair per region
+  config_t shadow;
   logic [SHADOW_REGISTERS-1:0][31:0] image;
   logic [SHADOW_REGISTERS-1:0][31:0] written;
   logic [SHADOW_REGISTERS-1:0] shadow_clock;
@@ -248,6 +263,8 @@ module vps_config (
   logic commit_now;
   logic commit_error;
   logic [4:0] error_cause;
+  logic [1:0] overflow_clear;
+  logic [1:0] credit_overflow;
   logic [31:0] status;
 
   assign commit_now = control_write & write_strobe[0] & write_data[0];
@@ -269,6 +286,57 @@ module vps_config (
         commit_error <= 1'b0;
         error_cause <= '0;
       end
+    end
+  end
+
+  // commit in the core domain
+  logic active_load;
+  logic active_clock;
+
+  vps_commit_control commit (
+    .clock(core_clock),
+    .reset_n(core_reset_n),
+    .commit_request(commit_request),
+    .request_open(axi_ports_open),
+    .pipeline_idle(pipeline_idle),
+    .commit_stall(commit_stall),
+    .active_load(active_load),
+    .config_load(config_load),
+    .commit_done(commit_done)
+  );
+
+  // active set, copied from the frozen shadow set
+  // the units load their local copies from it a cycle later, so that every path from an axi
+  // register ends in this unit and the two clock trees meet at one spot
+  vps_clock_gate active_gate (
+    .clock(core_clock),
+    .enable(active_load | ~core_reset_n),
+    .scan_enable(scan_enable),
+    .gated_clock(active_clock)
+  );
+
+  always_ff @(posedge active_clock) begin
+    if (!core_reset_n) begin
+      active <= reset_set;
+    end else begin
+      active <= shadow;
+    end
+  end
+
+  // credit overflow flags, set a cycle after the ignored credit
+  // the clear pulse spans two core cycles, so only its first cycle clears
+  logic [1:0] clear_previous;
+  logic [1:0] clear_now;
+
+  assign clear_now = overflow_clear & ~clear_previous;
+
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      clear_previous <= '0;
+      credit_overflow <= '0;
+    end else begin
+      clear_previous <= overflow_clear;
+      credit_overflow <= extra_credit | (credit_overflow & ~clear_now);
     end
   end
 

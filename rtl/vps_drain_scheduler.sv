@@ -4,7 +4,7 @@ module vps_drain_scheduler #(
   input logic clock,
   input logic reset_n,
   input logic config_load,
-  input logic [vps_pkg::REGIONS-1:0] shadow_port_map,
+  input logic [vps_pkg::REGIONS-1:0] active_port_map,
   input logic [vps_pkg::REGIONS-1:0] head_valid,
   input logic credit_available,
   input logic queue_room,
@@ -45,7 +45,7 @@ module vps_drain_scheduler #(
     if (!reset_n) begin
       bound <= PORT ? reset_set.port_map : ~reset_set.port_map;
     end else if (config_load) begin
-      bound <= PORT ? shadow_port_map : ~shadow_port_map;
+      bound <= PORT ? active_port_map : ~active_port_map;
     end
   end
 

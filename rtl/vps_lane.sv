@@ -10,7 +10,7 @@ module vps_lane #(
   input logic config_load,
   // the port map, the record index and the unused record bits are not needed here
   /* verilator lint_off UNUSEDSIGNAL */
-  input vps_pkg::config_t shadow,
+  input vps_pkg::config_t active,
   input logic in_valid,
   input logic in_port,
   input logic [3:0] in_region,
@@ -104,7 +104,7 @@ module vps_lane #(
     return ((first & second) | (first & third) | (second & third)) << 1;
   endfunction
 
-  // active copy of the configuration
+  // local copy of the active set
   logic [2:0][1:0] x_scale;
   logic [2:0][1:0] y_scale;
   offset_t [REGIONS-1:0] x_offset;
@@ -142,15 +142,15 @@ module vps_lane #(
         y_sides[band] <= axis_owned_sides(band, reset_set.ky);
       end
     end else begin
-      x_scale <= shadow.kx;
-      y_scale <= shadow.ky;
-      x_offset <= shadow.ox;
-      y_offset <= shadow.oy;
-      x_limits <= axis_limits(shadow.x0, shadow.x1, shadow.kx);
-      y_limits <= axis_limits(shadow.y0, shadow.y1, shadow.ky);
+      x_scale <= active.kx;
+      y_scale <= active.ky;
+      x_offset <= active.ox;
+      y_offset <= active.oy;
+      x_limits <= axis_limits(active.x0, active.x1, active.kx);
+      y_limits <= axis_limits(active.y0, active.y1, active.ky);
       for (int band = 0; band < 3; band++) begin
-        x_sides[band] <= axis_owned_sides(band, shadow.kx);
-        y_sides[band] <= axis_owned_sides(band, shadow.ky);
+        x_sides[band] <= axis_owned_sides(band, active.kx);
+        y_sides[band] <= axis_owned_sides(band, active.ky);
       end
     end
   end

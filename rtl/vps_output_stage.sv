@@ -12,8 +12,7 @@ module vps_output_stage #(
   output logic copy_valid,
   output logic [319:0] copy_data,
   output logic credit_available,
-  output logic overflow,
-  input logic overflow_clear,
+  output logic extra_credit,
   output logic busy
 );
 
@@ -54,8 +53,6 @@ module vps_output_stage #(
   logic credit_taken;
   logic credit_excess;
   logic credit_counted;
-  logic clear_previous;
-  logic clear_now;
 
   assign credit_taken = credit & ports_open;
   assign count_full = count == COUNT_BITS'(CREDITS);
@@ -66,20 +63,16 @@ module vps_output_stage #(
   assign count_picked = count - COUNT_BITS'(1) + COUNT_BITS'(credit_counted);
   assign count_next = reserve ? count_picked : count_kept;
 
-  // the clear pulse spans two core cycles, so only its first cycle clears
-  assign clear_now = overflow_clear & ~clear_previous;
-
+  // the sticky flag sits with the status in the configuration unit
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       count <= COUNT_BITS'(CREDITS);
       credit_available <= 1'b1;
-      overflow <= 1'b0;
-      clear_previous <= 1'b0;
+      extra_credit <= 1'b0;
     end else begin
       count <= count_next;
       credit_available <= reserve ? (count_picked != '0) : (count_kept != '0);
-      overflow <= credit_excess | (overflow & ~clear_now);
-      clear_previous <= overflow_clear;
+      extra_credit <= credit_excess;
     end
   end
 
