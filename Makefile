@@ -30,7 +30,7 @@ export TMPDIR = /tmp
 RTL_FILES := $(shell grep -v '^\#' $(RTL_LIST))
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: synth floorplan place cts grt route final eco check-floorplan check-floorplan-bad check-floorplan-wire-bad test-flow-checks clean
+.PHONY: synth floorplan place cts grt route final eco check-floorplan check-floorplan-bad check-floorplan-crossing-bad check-floorplan-wire-bad test-flow-checks clean
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -83,13 +83,21 @@ $(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(BUILD)/stamps/final.sum
 
 # floorplan and scan rules on the placed database
 CHECK_DB = $(BUILD)/3_place.odb
+CHECK_STAGE = place
 check-floorplan:
-	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$(CHECK_DB) CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) scripts/check_floorplan.tcl
 
 # the check must fail on a cell moved into the keep-out
 check-floorplan-bad:
 	CHECK_DB=$(CHECK_DB) BAD_DB=$(BUILD)/keepout_intrusion.odb $(OPENROAD) tests/cases/keepout_intrusion.tcl
 	! CHECK_DB=$(BUILD)/keepout_intrusion.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# and on a crossing register outside its box
+check-floorplan-crossing-bad:
+	CHECK_DB=$(CHECK_DB) BAD_DB=$(BUILD)/crossing_outside.odb $(OPENROAD) tests/cases/crossing_outside.tcl
+	! CHECK_DB=$(BUILD)/crossing_outside.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/crossing_outside.log 2>&1
+	grep -E 'crossing register .* is outside' $(BUILD)/logs/crossing_outside.log
+	rm -f $(BUILD)/crossing_outside.odb
 
 # and on a signal wire on M3 across the keep-out of the routed layout
 check-floorplan-wire-bad:
@@ -119,7 +127,7 @@ check-clock-skew:
 	SKEW_DB=$(SIGNOFF_DB) $(OPENROAD) scripts/clock_skew.tcl
 
 check-floorplan-final:
-	$(MAKE) check-floorplan CHECK_DB=$(SIGNOFF_DB)
+	$(MAKE) check-floorplan CHECK_DB=$(SIGNOFF_DB) CHECK_STAGE=final
 
 own-checks: check-four-state check-scan-shift check-vt-share check-clock-skew check-floorplan-final
 
@@ -135,7 +143,7 @@ test-own-checks:
 ci:
 	signoff run signoff/vps.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(THREADS)
 	$(MAKE) place
-	$(MAKE) check-floorplan check-floorplan-bad test-flow-checks
+	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-crossing-bad test-flow-checks
 	signoff run signoff/vps.toml --early $(BUILD)/3_place.odb --out build/signoff/ci-early -j $(THREADS)
 
 # the whole level from a clean build, then the sign-off command and the own scripts
@@ -154,7 +162,7 @@ $(BUILD)/stamps/synth.sum: $(RTL_FILES) $(RTL_LIST) flow/synth.tcl FORCE
 $(BUILD)/stamps/floorplan.sum: $(FUNC_SDC) flow/floorplan.tcl flow/setup.tcl flow/settings.tcl flow/scan_swap.tcl FORCE
 	@$(content_sum)
 
-$(BUILD)/stamps/place.sum: $(FUNC_SDC) flow/place.tcl flow/setup.tcl flow/settings.tcl flow/scan_stitch.tcl flow/clock_source.tcl flow/report.tcl flow/layout_image.py FORCE
+$(BUILD)/stamps/place.sum: $(FUNC_SDC) flow/place.tcl flow/crossings.tcl flow/setup.tcl flow/settings.tcl flow/scan_stitch.tcl flow/clock_source.tcl flow/report.tcl flow/layout_image.py FORCE
 	@$(content_sum)
 
 $(BUILD)/stamps/cts.sum: flow/cts.tcl flow/crossings.tcl $(STAGE_SCRIPTS) FORCE

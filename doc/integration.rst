@@ -128,8 +128,8 @@ Physical
 
 The block is a rectangle of 141.264 x 197.640 um (1.4:1), with its long edges west and east.
 Its size is fixed at RTL freeze. The primitive port is on the west edge, copy port 0 on the north half of the east edge,
-copy port 1 on its south half and AXI on the north edge. Clocks, resets and scan are on the
-south edge.
+copy port 1 on its south half and AXI, with ``axi_aresetn``, on the north edge. The clocks,
+``core_rst_n`` and scan are on the south edge.
 
 A 12 x 12 um square, centred 40% of the width from the west edge and 45% of the height from the
 south edge (x 56.5, y 88.9 um from the south-west corner), is left for the SoC's process and thermal monitor. The block places no cells within

@@ -762,9 +762,9 @@ west                       ``primitive_valid``, ``primitive_ready``,            
                            ``primitive_data``
 east, north half           ``copy0_*``                                            322
 east, south half           ``copy1_*``                                            322
-north                      ``axi_*`` except the clock and reset                   106
-south                      clocks, resets, ``scan_enable``, ``scan_in``,          25
-                           ``scan_out``
+north                      ``axi_*`` except the clock                             107
+south                      ``core_clk``, ``axi_aclk``, ``core_rst_n``,            24
+                           ``scan_enable``, ``scan_in``, ``scan_out``
 =========================  =====================================================  =====
 
 The densest edge carries 322 pins on 99 um, about 0.3 um per pin, which leaves several routing
@@ -820,16 +820,21 @@ Clock tree
 The ``core_clk`` tree starts at its pin on the south edge, with clock wires estimated on M5, and
 the macros' clock pins are part of the register tree. The ``axi_aclk`` tree is balanced to the
 core tree within 30 ps at the crossing registers, the registers of either clock that launch into
-or capture from the other. All crossing registers sit in the configuration unit under the north
-edge. Clock slew is at most 60 ps at the typical corner.
+or capture from the other. Clock slew is at most 60 ps at the typical corner.
+
+Every crossing register sits in the configuration unit, and the flow keeps them in one box of
+48 x 16 um under the north edge, centred on the AXI pins. The box is a placement region that the
+placer and legalizer keep, and its members are found by a timing query before placement, not by
+name. Both trees therefore reach the crossing registers through a few leaves in one spot, and the
+balance between them is a local one.
 
 The tree builder balances each tree on its own, so the two are joined in two steps. Buffers at
 the ``axi_aclk`` root delay that tree until its latest crossing register is no earlier than the
 core tree's. Crossing registers of either clock that still arrive more than 15 ps before the
 latest one are then moved behind a delay buffer on their leaf net, at most six registers to a
 buffer, in up to four rounds. The latest arrival is held fixed, and a register that its buffer
-would push more than 3 ps past it stays on its leaf. The estimates before routing are 10 to 35
-ps off the extracted trees, so the ECO stage, when it is on, repeats the trim on the routed
-database with its extraction, within 12 ps, in groups of six, three and one register. The same
-stage puts a buffer beside any register clock pin over 55 ps of slew at the slow corner. The
-project's skew script measures the result on the final layout, pair by pair.
+would push more than 3 ps past it stays on its leaf. Registers on port paths are never moved,
+because their port budgets count from the mean arrival of their clock. When the ECO stage is on,
+it repeats the trim on the routed database with its extraction, within 12 ps, and puts a buffer
+beside any register clock pin over 55 ps of slew at the slow corner. The project's skew script
+measures the result on the final layout, pair by pair.

@@ -57,6 +57,60 @@ proc crossing_arrivals {crossing corner} {
   return $arrivals
 }
 
+# {instance name 1}: registers on port paths, whose clock the port budgets count from and no trim may move.
+# The scan ports are left out, since scan enable reaches every flop and is held in the functional mode.
+proc port_registers {} {
+  set ports {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend ports $port
+    }
+  }
+  set names {}
+  foreach pin [concat [get_fanout -from $ports -endpoints_only -flat] [get_fanin -to $ports -startpoints_only -flat]] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    dict set names [get_full_name [$pin instance]] 1
+  }
+  return $names
+}
+
+proc on_port_path {port_registers pin_name} {
+  return [dict exists $port_registers [get_full_name [[get_pins $pin_name] instance]]]
+}
+
+# {x0 y0 x1 y1} in um: the box for the crossing registers under the north edge, centred on the axi pins there
+proc crossing_box {} {
+  global crossing_region_width crossing_region_height
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set core [$block getCoreArea]
+  set die_top [[$block getDieArea] yMax]
+  set centres {}
+  foreach bterm [$block getBTerms] {
+    if {![string match axi_* [$bterm getName]]} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      if {[$box yMax] == $die_top} {
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  if {[llength $centres] == 0} {
+    error "crossings: no axi pin on the north edge"
+  }
+  set core_x0 [expr {[$core xMin] / double($dbu)}]
+  set core_x1 [expr {[$core xMax] / double($dbu)}]
+  set core_y1 [expr {[$core yMax] / double($dbu)}]
+  set centre [expr {([tcl::mathfunc::min {*}$centres] + [tcl::mathfunc::max {*}$centres]) / 2.0}]
+  set x0 [expr {max($core_x0, $centre - $crossing_region_width / 2.0)}]
+  set x1 [expr {min($core_x1, $x0 + $crossing_region_width)}]
+  return [list $x0 [expr {$core_y1 - $crossing_region_height}] $x1 $core_y1]
+}
+
 proc arrival_range {times} {
   return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
@@ -76,13 +130,14 @@ proc crossing_spread {crossing corner} {
 proc trim_crossings {crossing corner window overshoot group_sizes buffer_cell} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
+  set port_registers [port_registers]
   lassign [crossing_spread $crossing $corner] first target
   set kept 0
   foreach group_size $group_sizes {
     set early {}
     dict for {clock times} [crossing_arrivals $crossing $corner] {
       dict for {name time} $times {
-        if {$time < $target - $window} {
+        if {$time < $target - $window && ![on_port_path $port_registers $name]} {
           set iterm [sta::sta_to_db_pin [get_pins $name]]
           lassign [[$iterm getInst] getLocation] x y
           dict lappend early [[$iterm getNet] getName] [list $x $y $name]

@@ -128,7 +128,9 @@ detailed_placement
 
 # crossing registers that the trees clock early get a delay buffer on their leaf net, a few registers
 # a buffer, until every crossing register of either clock lies in one window below the latest. The latest
-# is held fixed, and a register that its buffer would push past it is left where it is.
+# is held fixed, and a register that its buffer would push past it is left where it is, as is a register on
+# a port path, whose port budget counts from the mean arrival.
+set port_registers [port_registers]
 set arrivals [crossing_arrivals $crossing slow]
 set all_times {}
 dict for {clock times} $arrivals {
@@ -142,7 +144,7 @@ for {set round 1} {$round <= $crossing_trim_rounds} {incr round} {
   set stuck 0
   dict for {clock times} $arrivals {
     dict for {name time} $times {
-      if {$time >= $target - $crossing_window} {
+      if {$time >= $target - $crossing_window || [on_port_path $port_registers $name]} {
         continue
       }
       if {$time + $step > $target + $crossing_overshoot} {

@@ -289,7 +289,7 @@ set half_height [expr {$die_height / 2.0}]
 set_io_pin_constraint -region left:* -group -order -pin_names [ports_matching primitive_*]
 set_io_pin_constraint -region right:$half_height-$die_height -group -order -pin_names [ports_matching copy0_*]
 set_io_pin_constraint -region right:0-$half_height -group -order -pin_names [ports_matching copy1_*]
-set south_fixed {core_clk core_rst_n axi_aclk axi_aresetn}
+set south_fixed {core_clk core_rst_n axi_aclk}
 set_io_pin_constraint -region top:* -group -order -pin_names [ports_matching axi_* $south_fixed]
 set scan_order {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

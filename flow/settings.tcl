@@ -1,6 +1,8 @@
 # outline
 set aspect_ratio 1.4
 set core_margin 2.16
+# placed cells, taps and macros over the core, at placement only: the tree, hold repair and port
+# buffers add cells later, and the outline is fixed
 set utilization_range {0.51 0.55}
 # placed cells, taps and macros at RTL freeze at 53% of the core, at 1.4:1 on the site and row grid
 set frozen_die {141.264 197.640}
@@ -41,10 +43,16 @@ set crossing_trim_rounds 4
 set crossing_group_size 6
 set crossing_step_estimate 25.0
 set crossing_delay_buffer BUFx4_ASAP7_75t_L
+# every crossing register of both clocks in one box under the north edge, centred on the axi pins,
+# so that both trees reach them through a few local leaves; in um
+set crossing_region_width 48.0
+set crossing_region_height 16.0
 
 # timing repair, in ps; the setup margin is room for the faster revision
 set setup_margin 25.0
-set hold_margin 8.0
+# sign-off read 6 ps less hold than global routing did (r05), and hold inside the block reads a few ps
+# worse again in the SoC's flat timing, which leaves at least 5 ps at the fast corner
+set hold_margin 15.0
 # the store and list macros' inputs read 8 ps short at sign-off with 5 ps of margin; their clock pins get
 # this hold uncertainty while hold is repaired, in place of the clock's 8 ps
 set macro_hold_uncertainty 25.0

@@ -60,8 +60,10 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {$used / $core_area}]
+# the band holds the placed database to the outline's derivation. The final layout's figure is reported
+# only, since the tree, hold repair and port buffers add cells inside the fixed outline.
 lassign $utilization_range low high
-if {$utilization < $low || $utilization > $high} {
+if {$stage eq "place" && ($utilization < $low || $utilization > $high)} {
   fail [format "utilization %.2f%% is outside %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
 }
 if {$unplaced > 0 && $stage ne "floorplan"} {
@@ -176,7 +178,7 @@ foreach layer $low_layers {
 
 # pins on their edges
 proc pin_edge {name} {
-  if {$name in {core_clk core_rst_n axi_aclk axi_aresetn} || [string match scan_* $name]} {
+  if {$name in {core_clk core_rst_n axi_aclk} || [string match scan_* $name]} {
     return south
   }
   if {[string match primitive_* $name]} {
@@ -398,6 +400,31 @@ if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] > 1} {
   }
   if {[dict size $on_chains] != $scan_flops} {
     fail "[expr {$scan_flops - [dict size $on_chains]}] of $scan_flops scan flops are on no chain"
+  }
+}
+
+# crossing registers of both clocks inside their box under the north edge
+source flow/crossings.tcl
+if {$stage ne "floorplan"} {
+  set group [$block findGroup crossing_group]
+  if {$group eq "NULL" || [llength [$group getInsts]] == 0} {
+    fail "no crossing registers in the group crossing_group"
+  } else {
+    lassign [lmap value [crossing_box] {expr {round($value * $dbu)}}] box_x0 box_y0 box_x1 box_y1
+    set outside 0
+    foreach inst [$group getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMin] < $box_x0 || [$box xMax] > $box_x1 || [$box yMin] < $box_y0 || [$box yMax] > $box_y1} {
+        if {$outside < 5} {
+          fail "crossing register [$inst getName] at ([um [$box xMin]], [um [$box yMin]]) is outside ([um $box_x0], [um $box_y0]) to ([um $box_x1], [um $box_y1])"
+        }
+        incr outside
+      }
+    }
+    if {$outside > 5} {
+      fail "[expr {$outside - 5}] more crossing registers outside their box"
+    }
+    puts "check_floorplan: [llength [$group getInsts]] crossing registers, $outside outside their box"
   }
 }
 
