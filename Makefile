@@ -107,7 +107,7 @@ clean:
 
 # project's own sign-off scripts on the final layout
 SIGNOFF_DB = $(BUILD)/6_final.odb
-.PHONY: ci signoff own-checks test-own-checks check-scan-shift check-four-state check-vt-share check-clock-skew check-floorplan-final
+.PHONY: ci signoff own-checks test-own-checks check-scan-shift check-four-state check-vt-share check-clock-skew check-floorplan-final bench-lanes1
 
 check-scan-shift:
 	scripts/scan_shift.sh $(SIGNOFF_DB)
@@ -131,9 +131,14 @@ test-own-checks:
 	tests/clock_skew_bad.sh $(BUILD)/3_place.odb $(BUILD)/4_cts.odb
 	$(MAKE) check-floorplan-wire-bad
 
+# the workload with one re-projection lane, a parameter that the sign-off bench does not set
+bench-lanes1:
+	scripts/bench_lanes1.sh
+
 # the test command: function checks, the flow through placement with its checks, early sign-off
 ci:
 	signoff run signoff/vps.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(THREADS)
+	$(MAKE) bench-lanes1
 	$(MAKE) place
 	$(MAKE) check-floorplan check-floorplan-bad test-flow-checks
 	signoff run signoff/vps.toml --early $(BUILD)/3_place.odb --out build/signoff/ci-early -j $(THREADS)

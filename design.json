@@ -67,7 +67,8 @@
       "+test=ownership +seed=8",
       "+test=busy_region +seed=9",
       "+test=back_to_back +seed=10",
-      "+test=records +seed=11"
+      "+test=records +seed=11",
+      "+test=commit_resets +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
