@@ -33,7 +33,7 @@ Architecture review
      - high
      - The commit waits for an empty pipeline, counted from acceptance to the last copy or the
        drop, and updates the active set and every local copy in one cycle.
-     - commit
+     - commit, commit_resets
    * - 2
      - Split lines off the coarser side's sample grid leave seam samples with no owner or two.
        X0 = 4098 with column scales 1/4 and 1/2 leaves source samples 4096 and 4097 to nobody,
@@ -57,7 +57,7 @@ Architecture review
      - Each reset is registered at its pin. That register closes the ports from the next edge, the
        logic is reset from a second register, as given edge by edge in the Viewport Splitter
        Specification, Resets.
-     - resets
+     - resets, commit_resets
    * - 5
      - A core reset alone over-commits a rasterizer. With six copies queued, the counter restarts
        at 8 while two slots are free, and the six later returns take it to 14, or wrap a narrow
