@@ -170,7 +170,7 @@ $(BUILD)/stamps/floorplan.sum: $(FUNC_SDC) flow/floorplan.tcl flow/setup.tcl flo
 $(BUILD)/stamps/place.sum: $(FUNC_SDC) flow/place.tcl flow/crossings.tcl flow/setup.tcl flow/settings.tcl flow/scan_stitch.tcl flow/clock_source.tcl flow/report.tcl flow/layout_image.py FORCE
 	@$(content_sum)
 
-$(BUILD)/stamps/cts.sum: flow/cts.tcl flow/crossings.tcl $(STAGE_SCRIPTS) FORCE
+$(BUILD)/stamps/cts.sum: flow/cts.tcl flow/crossings.tcl flow/clock_source.tcl $(STAGE_SCRIPTS) FORCE
 	@$(content_sum)
 
 $(BUILD)/stamps/grt.sum: flow/global_route.tcl $(STAGE_SCRIPTS) FORCE
@@ -183,7 +183,7 @@ $(BUILD)/stamps/final.sum: flow/final.tcl flow/stream.py flow/layout_image.py $(
 	@$(content_sum)
 
 # the eco switch changes this stage alone
-$(BUILD)/stamps/eco.sum: flow/eco.tcl flow/crossings.tcl $(STAGE_SCRIPTS) FORCE
+$(BUILD)/stamps/eco.sum: flow/eco.tcl flow/crossings.tcl flow/clock_source.tcl $(STAGE_SCRIPTS) FORCE
 	@mkdir -p $(@D); { echo '$(SETTINGS) eco $(ECO)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 .PHONY: FORCE

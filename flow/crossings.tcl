@@ -1,4 +1,5 @@
 # registers at the crossings between core_clk and axi_aclk, and their clock arrival
+source flow/clock_source.tcl
 
 # {clock {register clock pin name, ...}}: every register of one clock that launches into or captures from the other
 proc crossing_clock_pins {} {
@@ -19,10 +20,15 @@ proc crossing_clock_pins {} {
         continue
       }
       dict set found $capture [dict get $register_pins $inst] 1
+      # the fan-in holds registers of the capturing clock too
       foreach start [get_fanin -to [$path_end pin] -startpoints_only -flat] {
         set start_inst [get_full_name [$start instance]]
-        if {[dict exists $register_pins $start_inst]} {
-          dict set found $launch [dict get $register_pins $start_inst] 1
+        if {![dict exists $register_pins $start_inst]} {
+          continue
+        }
+        set clock_pin [dict get $register_pins $start_inst]
+        if {[clock_source [sta::sta_to_db_pin [get_pins $clock_pin]]] eq $launch} {
+          dict set found $launch $clock_pin 1
         }
       }
     }
