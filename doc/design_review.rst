@@ -158,3 +158,38 @@ Later changes to the architecture were checked the same way.
      - medium
      - The commit refuses them.
      - commit, ownership
+
+Changes after the first full pass
+=================================
+
+Two faults of the architecture were found by reading the sign-off reports of runs r03 to r06.
+Both were fixed in the architecture after the RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 12
+     - The commit loaded every unit's local copy straight from the shadow set, so the crossing
+       registers lay all over the die (r06's worst hold path ran from a shadow register into
+       lane 0's offset registers). Their skew followed the spread of the whole core tree:
+       -42.8 ps against 30 ps after a root balance, a trim before routing and a trim on the
+       routed trees, and 15 crossing paths missed hold after the last of these.
+     - medium
+     - The commit copies the shadow set into one active set in the configuration unit, and the
+       units load their local copies from it one core cycle later. Every register that launches
+       or captures between the two clocks sits in the configuration unit, and the flow places
+       them in one region under the north edge.
+     - commit, commit_resets; the skew script and the floorplan check on the final layout
+   * - 13
+     - ``axi_aresetn`` entered on the south edge while every other ``axi_aclk`` register sits under
+       the north edge, so its port register was placed 94 um from its leaf buffer and its clock
+       pin read 64.4 ps of slew at the typical corner against 60 ps (r05).
+     - medium
+     - ``axi_aresetn`` enters on the north edge with the rest of the AXI interface.
+     - the sign-off clocks check and the floorplan check's pin sides

@@ -117,6 +117,27 @@ proc crossing_box {} {
   return [list $x0 [expr {$core_y1 - $crossing_region_height}] $x1 $core_y1]
 }
 
+# the clock gate that a register clock pin hangs behind, through clock buffers and inverters, or ""
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 proc arrival_range {times} {
   return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }

@@ -100,16 +100,22 @@ set crossing [crossing_clock_pins]
 dict for {clock names} $crossing {
   puts "cts: [llength $names] $clock crossing registers"
 }
+# a buffer at the root adds about 24 ps, so the loop stops within half a step of the core clock's
 set balance_buffers 0
+set step $crossing_step_estimate
 while 1 {
   set arrivals [crossing_arrivals $crossing slow]
   lassign [arrival_range [dict values [dict get $arrivals core_clk]]] core_first core_last
   lassign [arrival_range [dict values [dict get $arrivals axi_aclk]]] axi_first axi_last
   puts [format "cts: crossing registers at the slow corner, core_clk %.1f to %.1f ps, axi_aclk %.1f to %.1f ps" \
     $core_first $core_last $axi_first $axi_last]
-  if {$core_last - $axi_last < $clock_balance_limit} {
+  if {$balance_buffers > 0} {
+    set step [expr {$axi_last - $previous_last}]
+  }
+  if {$core_last - $axi_last < max($clock_balance_limit, $step / 2.0)} {
     break
   }
+  set previous_last $axi_last
   if {$balance_buffers >= $clock_balance_buffers_max} {
     error "cts: axi_aclk crossing registers still [format %.1f [expr {$core_last - $axi_last}]] ps early after $balance_buffers buffers"
   }
@@ -120,6 +126,62 @@ while 1 {
     -buffer_name axi_clock_delay -net_name axi_clock_delay_net
   incr balance_buffers
   estimate_parasitics -placement
+}
+
+# A gated branch can reach its crossing registers well before the free leaves of the same tree (r07: the
+# core's active set 33 ps before its other crossing registers), which no root delay mends. Delay buffers
+# ahead of the clock gate move the whole branch, one buffer a round, while the branch's latest register
+# stays within the overshoot of the latest crossing register, which is held fixed.
+set gates {}
+dict for {clock names} $crossing {
+  foreach name $names {
+    set gate [clock_gate_of [sta::sta_to_db_pin [get_pins $name]]]
+    if {$gate ne ""} {
+      dict lappend gates $gate $name
+    }
+  }
+}
+set gate_buffers 0
+set gate_step $crossing_gate_step_estimate
+set times {}
+dict for {clock clock_times} [crossing_arrivals $crossing slow] {
+  set times [dict merge $times $clock_times]
+}
+set target [tcl::mathfunc::max {*}[dict values $times]]
+for {set round 1} {$round <= $crossing_gate_rounds} {incr round} {
+  set moved {}
+  dict for {gate names} $gates {
+    set branch [lmap name $names {dict get $times $name}]
+    set branch_first [tcl::mathfunc::min {*}$branch]
+    set branch_last [tcl::mathfunc::max {*}$branch]
+    if {$branch_first >= $target - $crossing_window || $branch_last + $gate_step > $target + $crossing_overshoot} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    insert_buffer -net [[$clock_pin getNet] getName] -load_pins [get_pins "[$gate getName]/CLK"] \
+      -buffer_cell $crossing_delay_buffer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name crossing_gate_delay -net_name crossing_gate_delay_net
+    dict set moved [$gate getName] $branch_last
+    incr gate_buffers
+  }
+  puts [format "cts: gate round %d, %d clock gates delayed toward %.1f ps" $round [dict size $moved] $target]
+  if {[dict size $moved] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set times {}
+  dict for {clock clock_times} [crossing_arrivals $crossing slow] {
+    set times [dict merge $times $clock_times]
+  }
+  set added {}
+  dict for {gate names} $gates {
+    if {[dict exists $moved [$gate getName]]} {
+      lappend added [expr {[tcl::mathfunc::max {*}[lmap name $names {dict get $times $name}]] - [dict get $moved [$gate getName]]}]
+    }
+  }
+  set gate_step [tcl::mathfunc::max {*}$added]
+  puts [format "cts: gate round %d, branches delayed by %.1f to %.1f ps" $round [tcl::mathfunc::min {*}$added] $gate_step]
 }
 
 # setup and hold at both corners together
@@ -197,8 +259,8 @@ dict for {clock times} $arrivals {
   lappend all_times {*}[dict values $times]
 }
 lassign [arrival_range $all_times] first last
-puts [format "cts: %d root and %d leaf delay buffers, crossing registers %.1f to %.1f ps at the slow corner" \
-  $balance_buffers $delay_buffers $first $last]
+puts [format "cts: %d root, %d clock gate and %d leaf delay buffers, crossing registers %.1f to %.1f ps at the slow corner" \
+  $balance_buffers $gate_buffers $delay_buffers $first $last]
 detailed_placement
 estimate_parasitics -placement
 set all_times {}

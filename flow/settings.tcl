@@ -43,6 +43,8 @@ set crossing_trim_rounds 4
 set crossing_group_size 6
 set crossing_step_estimate 25.0
 set crossing_delay_buffer BUFx4_ASAP7_75t_L
+set crossing_gate_rounds 4
+set crossing_gate_step_estimate 24.0
 # every crossing register of both clocks in one box under the north edge, centred on the axi pins,
 # so that both trees reach them through a few local leaves; in um
 set crossing_region_width 48.0
