@@ -32,7 +32,8 @@ Architecture review
        re-projected with the new ones.
      - high
      - The commit waits for an empty pipeline, counted from acceptance to the last copy or the
-       drop, and updates the active set and every local copy in one cycle.
+       drop. It then copies the shadow set into the active set, and loads every local copy from
+       the active set in the next core cycle, before any primitive is accepted (item 12).
      - commit, commit_resets
    * - 2
      - Split lines off the coarser side's sample grid leave seam samples with no owner or two.
@@ -193,3 +194,47 @@ Both were fixed in the architecture after the RTL freeze.
      - medium
      - ``axi_aresetn`` enters on the north edge with the rest of the AXI interface.
      - the sign-off clocks check and the floorplan check's pin sides
+
+Review of the configuration unit change
+---------------------------------------
+
+The change of item 12 was read against the requirements and the specification by a reviewer who
+did not make it. The cases were simulated at ``LANES`` = 2 and 1: a one-edge core reset and an
+AXI reset at every edge of a commit, from before the request reaches the core to after the
+acknowledge, with an empty pipeline and with the commit held by traffic, 1,248 placements of
+both resets together, a W1C clear of ``CREDIT_OVERFLOWn`` with an ignored credit in each cycle
+from three before to three after the write, the same clear during a commit, and power-up from
+random register contents in each allowed reset order. All gave the outcome that the
+specification states. A synthesized netlist showed every crossing register and clock gate inside
+the configuration unit. The findings were these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 14
+     - The frozen testbench fails on the changed RTL (``commit``, ``resets``, ``credits`` and
+       ``axi``), chiefly on ``primitive_ready`` high in the cycle after the edge that takes the
+       commit, which the new commit procedure allows.
+     - medium
+     - The reference model and the testbench follow the new commit procedure edge by edge, and
+       land with the RTL change.
+     - every bench run
+   * - 15
+     - The Resets section said that every control flop is reset at E2, while the core's register
+       of the commit request has no reset. With a one-edge core reset whose E2 is the
+       ``axi_aclk`` edge that samples the acknowledge, a reader would expect ``primitive_ready``
+       high in the first open cycle, and the block keeps it low.
+     - low
+     - The section names the exception.
+     - commit_resets
+   * - 16
+     - Item 1's fix still said that the active set and every local copy load in one cycle.
+     - low
+     - Item 1 now gives the two-step load.
+     - none needed

@@ -485,7 +485,8 @@ logic register samples the port register. The domain's ports are open only when 
 are high. While they are closed, ``primitive_ready`` and both ``copyN_valid`` are low and credit
 pulses are ignored in the core domain, and ``axi_awready``, ``axi_wready``, ``axi_arready``,
 ``axi_bvalid`` and ``axi_rvalid`` are low in the AXI domain. All control state of the domain is
-reset at every edge that sees the logic register low. Datapath registers and macro contents are
+reset at every edge that sees the logic register low, except the core's register of the commit
+request, which keeps sampling the AXI domain (see below). Datapath registers and macro contents are
 not reset, because valid bits qualify them. The port register keeps the reset's fan-out off the
 port paths.
 
@@ -510,8 +511,9 @@ ports open. The AXI domain behaves the same way in ``axi_aclk`` edges.
 
 The minimum length is one rising edge of the domain's own clock. ``core_rst_n`` must be low at
 one ``core_clk`` edge and ``axi_aresetn`` low at one ``axi_aclk`` edge. One edge is enough.
-Every control flop is reset at a single edge (E2), and the ports stay closed from E0 until that
-edge, so nothing enters the domain in between. Each handshake between the domains recovers from
+Every control flop but the core's register of the commit request is reset at a single edge
+(E2), and the ports stay closed from E0 until that edge, so nothing enters the domain in
+between. Each handshake between the domains recovers from
 a reset of either side, as described below. Once both domains have been reset after power-up,
 the resets may be applied alone or together, in either order and with any overlap.
 
