@@ -152,10 +152,12 @@ ci:
 	signoff run signoff/vps.toml --early $(BUILD)/3_place.odb --out build/signoff/ci-early -j $(THREADS)
 
 # the whole level from a clean build, then the sign-off command and the own scripts
+# the run's figures go to runs/signoff.csv; RECORD= leaves the file alone
+RECORD = --record
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) final
-	status=0; $(MAKE) -k own-checks || status=1; signoff run signoff/vps.toml -j $(THREADS) || status=1; exit $$status
+	status=0; $(MAKE) -k own-checks || status=1; signoff run signoff/vps.toml -j $(THREADS) $(RECORD) || status=1; exit $$status
 
 # a stage reruns when the content of its inputs or of the settings changes, not their dates
 SETTINGS = $(DESIGN) $(LANES) $(CLOCK_PERIOD_PS) $(ADDER_MAP) $(CARRY_MAP) $(ABC_SLVT) $(UTILIZATION) $(REPAIR_MARGIN) $(PLACE_DENSITY)

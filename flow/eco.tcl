@@ -79,45 +79,79 @@ repair_design
 source flow/repair_timing.tcl
 
 # only new and resized cells move, so that the routing of the rest stands
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+proc legalize_changes {before} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-
-# what the repair changed
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    incr changed
-  }
-}
-puts "eco: $changed cells changed"
-global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
 
 # every net is routed again from new guides: an incremental route of the changed nets stopped at
 # DRT-1231 on unchanged flip-flops in r04 and r05, and its retry left 649 violations
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc route_every_net {round} {
+  global build
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_report_file $build/reports/5_3_eco_congestion_$round.rpt
+  detailed_route -output_drc $build/reports/5_3_eco_drc_$round.rpt -verbose 1
+  set drc [open $build/reports/5_3_eco_drc_$round.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+  if {$violations > 0} {
+    error "eco: $violations router violations left after the detailed route of round $round"
   }
 }
-global_route -congestion_report_file $build/reports/5_3_eco_congestion.rpt
-detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
-set drc [open $build/reports/5_3_eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-close $drc
-if {$violations > 0} {
-  error "eco: $violations router violations left after the repair's detailed route"
+
+proc count_changes {before} {
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+      incr changed
+    }
+  }
+  return $changed
+}
+
+legalize_changes $before
+puts "eco: [count_changes $before] cells changed"
+global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
+route_every_net 1
+
+# the new route moves hold by a few ps, so hold is repaired once more on its own extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_3_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_3_eco.spef
+}
+set hold_worst [expr {1e12 * min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
+puts [format "eco: worst hold %.1f ps after the new route" $hold_worst]
+if {$hold_worst < $eco_hold_margin} {
+  set routed {}
+  foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  remove_fillers
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+  set_dont_use $hold_cells
+  legalize_changes $routed
+  puts "eco: [count_changes $routed] cells changed by the second hold repair"
+  route_every_net 2
 }
 filler_placement $filler_cells
 check_placement -verbose
@@ -127,7 +161,6 @@ check_unconstrained
 
 write_db $build/5_3_eco.odb
 
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_3_eco.spef
 foreach corner {slow fast} {
