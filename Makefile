@@ -115,7 +115,7 @@ clean:
 
 # project's own sign-off scripts on the final layout
 SIGNOFF_DB = $(BUILD)/6_final.odb
-.PHONY: ci signoff own-checks test-own-checks check-scan-shift check-four-state check-vt-share check-clock-skew check-floorplan-final bench-lanes1
+.PHONY: ci signoff own-checks report-port-registers test-own-checks check-scan-shift check-four-state check-vt-share check-clock-skew check-floorplan-final bench-lanes1
 
 check-scan-shift:
 	scripts/scan_shift.sh $(SIGNOFF_DB)
@@ -125,6 +125,10 @@ check-vt-share:
 	VT_DB=$(SIGNOFF_DB) $(OPENROAD) scripts/vt_share.tcl
 check-clock-skew:
 	SKEW_DB=$(SIGNOFF_DB) $(OPENROAD) scripts/clock_skew.tcl
+
+# port registers far from their leaf buffer or from the rest of their clock's registers
+report-port-registers:
+	REPORT_DB=$(SIGNOFF_DB) $(OPENROAD) scripts/port_register_report.tcl
 
 check-floorplan-final:
 	$(MAKE) check-floorplan CHECK_DB=$(SIGNOFF_DB) CHECK_STAGE=final
