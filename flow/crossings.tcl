@@ -40,8 +40,9 @@ proc crossing_clock_pins {} {
   return $pins
 }
 
-# {clock {pin name ps}}: clock arrival at the crossing registers of each clock at one corner, midway between early and late
-proc crossing_arrivals {crossing corner} {
+# {clock {pin name ps}}: clock arrival at the crossing registers of each clock at one corner, midway between early and
+# late, with a correction in ps added to the axi_aclk arrivals
+proc crossing_arrivals {crossing corner {axi_correction 0.0}} {
   set latencies [::clock_arrival::latencies]
   set arrivals {}
   dict for {clock names} $crossing {
@@ -52,7 +53,8 @@ proc crossing_arrivals {crossing corner} {
     dict for {pin corners} [dict get $latencies $clock] {
       set name [get_full_name $pin]
       if {[dict exists $wanted $name] && [dict exists $corners $corner]} {
-        dict set arrivals $clock $name [expr {1e12 * [dict get $corners $corner]}]
+        set correction [expr {$clock eq "axi_aclk" ? $axi_correction : 0.0}]
+        dict set arrivals $clock $name [expr {1e12 * [dict get $corners $corner] + $correction}]
       }
     }
     # a start point in the fan-in of a crossing can belong to the capturing clock: it is no crossing register

@@ -94,7 +94,8 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc_checked $::env(FUNC_SDC)
 
-# axi_aclk delayed at its root until its latest crossing register meets the core clock's
+# axi_aclk delayed at its root until its latest crossing register meets the core clock's. Arrivals here are
+# placement estimates, and axi_aclk's are corrected by the offset between them and the extracted trees.
 source flow/crossings.tcl
 set crossing [crossing_clock_pins]
 dict for {clock names} $crossing {
@@ -104,7 +105,7 @@ dict for {clock names} $crossing {
 set balance_buffers 0
 set step $crossing_step_estimate
 while 1 {
-  set arrivals [crossing_arrivals $crossing slow]
+  set arrivals [crossing_arrivals $crossing slow $crossing_axi_correction]
   lassign [arrival_range [dict values [dict get $arrivals core_clk]]] core_first core_last
   lassign [arrival_range [dict values [dict get $arrivals axi_aclk]]] axi_first axi_last
   puts [format "cts: crossing registers at the slow corner, core_clk %.1f to %.1f ps, axi_aclk %.1f to %.1f ps" \
@@ -144,7 +145,7 @@ dict for {clock names} $crossing {
 set gate_buffers 0
 set gate_step $crossing_gate_step_estimate
 set times {}
-dict for {clock clock_times} [crossing_arrivals $crossing slow] {
+dict for {clock clock_times} [crossing_arrivals $crossing slow $crossing_axi_correction] {
   set times [dict merge $times $clock_times]
 }
 set target [tcl::mathfunc::max {*}[dict values $times]]
@@ -171,7 +172,7 @@ for {set round 1} {$round <= $crossing_gate_rounds} {incr round} {
   }
   estimate_parasitics -placement
   set times {}
-  dict for {clock clock_times} [crossing_arrivals $crossing slow] {
+  dict for {clock clock_times} [crossing_arrivals $crossing slow $crossing_axi_correction] {
     set times [dict merge $times $clock_times]
   }
   set added {}
@@ -193,7 +194,7 @@ detailed_placement
 # is held fixed, and a register that its buffer would push past it is left where it is, as is a register on
 # a port path, whose port budget counts from the mean arrival.
 set port_registers [port_registers]
-set arrivals [crossing_arrivals $crossing slow]
+set arrivals [crossing_arrivals $crossing slow $crossing_axi_correction]
 set all_times {}
 dict for {clock times} $arrivals {
   lappend all_times {*}[dict values $times]
@@ -240,7 +241,7 @@ for {set round 1} {$round <= $crossing_trim_rounds} {incr round} {
     }
   }
   estimate_parasitics -placement
-  set arrivals [crossing_arrivals $crossing slow]
+  set arrivals [crossing_arrivals $crossing slow $crossing_axi_correction]
   set added {}
   dict for {clock times} $arrivals {
     dict for {name time} $times {
@@ -253,7 +254,7 @@ for {set round 1} {$round <= $crossing_trim_rounds} {incr round} {
   puts [format "cts: round %d, %d registers delayed by %.1f to %.1f ps" $round [llength $added] \
     [tcl::mathfunc::min {*}$added] $step]
 }
-set arrivals [crossing_arrivals $crossing slow]
+set arrivals [crossing_arrivals $crossing slow $crossing_axi_correction]
 set all_times {}
 dict for {clock times} $arrivals {
   lappend all_times {*}[dict values $times]
@@ -264,7 +265,7 @@ puts [format "cts: %d root, %d clock gate and %d leaf delay buffers, crossing re
 detailed_placement
 estimate_parasitics -placement
 set all_times {}
-dict for {clock times} [crossing_arrivals $crossing slow] {
+dict for {clock times} [crossing_arrivals $crossing slow $crossing_axi_correction] {
   lappend all_times {*}[dict values $times]
 }
 lassign [arrival_range $all_times] first last

@@ -10,8 +10,9 @@ set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# repair on routed parasitics
-repair_design
+# repair on routed parasitics, with room for the detailed route: r07's estimates passed a net of 13
+# loads that read 362 ps of slew once extracted, against 320
+repair_design -slew_margin $design_repair_margin -cap_margin $design_repair_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt

@@ -38,6 +38,10 @@ set clock_balance_buffers_max 12
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 # crossing registers of both clocks within this window at the slow corner, below the plan's 30 ps
 set crossing_window 15.0
+# the extracted trees put the axi_aclk crossing registers 10.8 ps later against core_clk's than the tree
+# stage's placement estimates did at the slow corner (r08: -20.1 ps estimated, -30.9 ps extracted), so the
+# tree stage adds this to the axi_aclk estimates
+set crossing_axi_correction 10.0
 set crossing_overshoot 3.0
 set crossing_trim_rounds 4
 set crossing_group_size 6
@@ -50,6 +54,8 @@ set crossing_gate_step_estimate 24.0
 set crossing_region_width 48.0
 set crossing_region_height 16.0
 
+# slew and capacitance repair at global route, in percent of each limit
+set design_repair_margin 20
 # timing repair, in ps; the setup margin is room for the faster revision
 set setup_margin 25.0
 # sign-off read 6 ps less hold than global routing did (r05), and hold inside the block reads a few ps
