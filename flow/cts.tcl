@@ -19,6 +19,58 @@ repair_clock_inverters
 # the builder's own cluster sizes gave 20 ps less spread than 20 sinks in 40 um
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
 
+# The builder can hang a register that stands apart from the rest of its branch on an upper branch net:
+# r08 clocked lanes[1].lane_unit.region_1[3]_reg from a buffer 127 um away, at 118 ps of slew at the
+# typical corner. Such a register moves to the nearest leaf buffer behind the same clock gate or port.
+source flow/crossings.tcl
+proc branch_of {iterm} {
+  set gate [clock_gate_of $iterm]
+  return [expr {$gate eq "" ? [clock_source $iterm] : [$gate getName]}]
+}
+set dbu [$block getDefUnits]
+set branch_leaves {}
+set far_pins {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set driver [$driver getInst]
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  set branch [branch_of $clock_pin]
+  if {[string match clkbuf_leaf_* [$driver getName]]} {
+    dict set branch_leaves $branch [$driver getName] [list [[$driver findITerm Y] getNet] $driver_x $driver_y]
+  }
+  if {abs($x - $driver_x) + abs($y - $driver_y) > $clock_sink_distance_limit * $dbu} {
+    lappend far_pins [list $clock_pin $branch $x $y]
+  }
+}
+foreach entry $far_pins {
+  lassign $entry clock_pin branch x y
+  set inst [$clock_pin getInst]
+  if {![dict exists $branch_leaves $branch]} {
+    error "cts: [$inst getName] stands more than $clock_sink_distance_limit um from its clock driver, and its branch $branch has no leaf buffer"
+  }
+  set best ""
+  dict for {leaf entry} [dict get $branch_leaves $branch] {
+    lassign $entry net leaf_x leaf_y
+    set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_leaf $leaf
+      set best_distance $distance
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  puts [format "cts: [$inst getName] moved to $best_leaf, %.1f um away" $best_distance]
+}
+
 # each macro gets a buffer of its own, fed like the nearest leaf buffer of its clock's register tree
 proc ungated_source {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -53,7 +105,6 @@ foreach net [$block getNets] {
     dict lappend leaves [ungated_source $net] [list $leaf $x $y]
   }
 }
-set dbu [$block getDefUnits]
 set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 set index 0
 foreach entry $macro_clock_pins {
@@ -96,7 +147,6 @@ read_sdc_checked $::env(FUNC_SDC)
 
 # axi_aclk delayed at its root until its latest crossing register meets the core clock's. Arrivals here are
 # placement estimates, and axi_aclk's are corrected by the offset between them and the extracted trees.
-source flow/crossings.tcl
 set crossing [crossing_clock_pins]
 dict for {clock names} $crossing {
   puts "cts: [llength $names] $clock crossing registers"

@@ -36,6 +36,8 @@ set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_limit 5.0
 set clock_balance_buffers_max 12
 set macro_clock_buffer BUFx8_ASAP7_75t_L
+# a register farther than this from its clock driver, in um, is moved to a leaf buffer of its branch
+set clock_sink_distance_limit 30.0
 # crossing registers of both clocks within this window at the slow corner, below the plan's 30 ps
 set crossing_window 15.0
 # the extracted trees put the axi_aclk crossing registers 10.8 ps later against core_clk's than the tree
