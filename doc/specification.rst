@@ -685,8 +685,8 @@ The RTL is frozen at commit 13a095d, whose RTL files are those of 5f84db6. After
 change needs a reason from a report, a review or a failing test, which its commit gives. The
 skew report of run r06, whose crossing registers lay all over the die, led to one such change,
 in which the commit copies the shadow set into a core-domain active set in the configuration
-unit and the units load their local copies from it one core cycle later. The outline below was
-fixed at freeze.
+unit and the units load their local copies from it one core cycle later (commit be7c9ad). The
+outline below was fixed at freeze, and the change added 311 registers inside it.
 
 Size
 ====
@@ -814,7 +814,10 @@ M6 to the nearest core strap, which dropped 10.8% (run r04).
 
 Signals route on M1 to M7. The static drop limit is 2.5% of the supply on each rail. The
 analysis takes 3 mW for each store macro and 1.2 mW for each list macro, all active every
-cycle, which is 19.8 mW for the macros, and the cells at the workload run's activity.
+cycle, which is 19.8 mW for the macros, and the cells at the workload run's activity. The
+sign-off command adds these figures to the power that the macros' Liberty views already give, so
+its power figure overstates the macros (a list macro counts 4.2 mW in place of 1.2 mW), and its
+drop figure is pessimistic.
 
 Clock tree
 ----------

@@ -1,5 +1,5 @@
 r07: the active set in the configuration unit, crossing registers in one region
-==============================================================================
+===============================================================================
 
 r07 is the first layout of the RTL change after freeze (commit be7c9ad): the commit copies the
 shadow set into one core-domain active set in the configuration unit, and every register that

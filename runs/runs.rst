@@ -15,6 +15,9 @@ r03   c4acefb    GDS and full sign-off     +28.3  0      -2.9    0         0    
 r04   b8bd6df    RTL freeze, sign-off      +29.2  0      +0.0    0         0      7,007
 r05   04763ff    GDS, recorded sign-off    +30.7  0      +2.0    0         0      7,006
 r06   04763ff+   ECO on r05, sign-off      +28.0  0      -5.6    0         0      7,246
+r07   b1993ce    GDS, full sign-off        +20.6  0      +5.7    0         0      7,310
+r08   5ba913f    GDS, timing sign-off      +29.3  0      +8.0    0         0      n/a
+r09   5cded92    GDS, recorded sign-off    +21.7  0      +6.3    0         0      7,368
 ====  =========  ========================  =====  =====  ======  ========  =====  ==============
 
 r02's hold figure is with ideal clocks, before the tree; the tree stage repairs it. r03's DRC
@@ -22,6 +25,11 @@ column is the router's count; the sign-off deck found 51 markers in two rules (r
 r04's figures are the sign-off command's on the layout that the final stage wrote from the
 routed database, without the ECO stage (r04 record).
 r05's layout was taken through the final stage without the ECO stage, whose route failed
-(r05 record). ``layout.png`` is r05's final layout, drawn by ``flow/layout_image.py``.
+(r05 record).
 r06 ran the ECO stage of the commit after its record on r05's routed database; its setup and
 cell area are the flow's figures, its hold the sign-off command's (r06 record).
+r07 is the first layout of the active set in the configuration unit (r07 record), and r08 the
+same RTL with the gated branches delayed at their clock gates; r08 ran only the slack, clocks and
+electrical checks of the sign-off command (r08 record).
+r09 is one ``make signoff`` from a clean clone, SIGNOFF PASS (r09 record). ``layout.png`` is r09's
+final layout, drawn by ``flow/layout_image.py``.
