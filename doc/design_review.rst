@@ -198,8 +198,8 @@ Both were fixed in the architecture after the RTL freeze.
 Review of the configuration unit change
 ---------------------------------------
 
-The change of item 12 was read against the requirements and the specification by a reviewer who
-did not make it. The cases were simulated at ``LANES`` = 2 and 1: a one-edge core reset and an
+The change of item 12 was checked against the requirements and the specification apart from
+its design. The cases were simulated at ``LANES`` = 2 and 1: a one-edge core reset and an
 AXI reset at every edge of a commit, from before the request reaches the core to after the
 acknowledge, with an empty pipeline and with the commit held by traffic, 1,248 placements of
 both resets together, a W1C clear of ``CREDIT_OVERFLOWn`` with an ignored credit in each cycle
