@@ -18,6 +18,7 @@ r06   04763ff+   ECO on r05, sign-off      +28.0  0      -5.6    0         0    
 r07   b1993ce    GDS, full sign-off        +20.6  0      +5.7    0         0      7,310
 r08   5ba913f    GDS, timing sign-off      +29.3  0      +8.0    0         0      n/a
 r09   5cded92    GDS, recorded sign-off    +21.7  0      +6.3    0         0      7,368
+r10   d276cf5    ECO on r08, flow only     +19.2  0      -1.9    0         0      n/a
 ====  =========  ========================  =====  =====  ======  ========  =====  ==============
 
 r02's hold figure is with ideal clocks, before the tree; the tree stage repairs it. r03's DRC
@@ -33,3 +34,5 @@ same RTL with the gated branches delayed at their clock gates; r08 ran only the 
 electrical checks of the sign-off command (r08 record).
 r09 is one ``make signoff`` from a clean clone, SIGNOFF PASS (r09 record). ``layout.png`` is r09's
 final layout, drawn by ``flow/layout_image.py``.
+r10 ran the ECO stage with ``ECO=on`` on r08's routed database; its figures are the flow's own
+(r10 record).
