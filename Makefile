@@ -81,6 +81,27 @@ $(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(BUILD)/stamps/final.sum
 	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/6_final.def $(BUILD)/reports/6_final.png
 
 
+# the 1,100 MHz revision: timing eco passes on the base's routed database, into a build folder of its own
+ECO_BUILD = build/vps-eco
+ECO_PERIOD_PS = 909.0
+ECO_PASSES = setup_vt
+ECO_LAST = $(ECO_BUILD)/1_setup_vt.odb
+.PHONY: eco-revision
+eco-revision: $(ECO_BUILD)/6_final.odb
+
+$(ECO_BUILD)/1_setup_vt.odb: $(BUILD)/6_final.odb $(ECO_BUILD)/stamps/setup_vt.sum
+	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	/usr/bin/time -f '%e s wall, %M kB peak' -o $(ECO_BUILD)/logs/1_setup_vt.time \
+	  env ECO_START=$(BUILD)/6_final.odb ECO_BUILD=$(ECO_BUILD) CLOCK_PERIOD_PS=$(ECO_PERIOD_PS) \
+	  $(OPENROAD) eco/setup_vt.tcl > $(ECO_BUILD)/logs/1_setup_vt.log 2>&1 || (tail -n 20 $(ECO_BUILD)/logs/1_setup_vt.log; exit 1)
+
+$(ECO_BUILD)/6_final.odb: $(ECO_LAST) $(ECO_BUILD)/stamps/final.sum
+	/usr/bin/time -f '%e s wall, %M kB peak' -o $(ECO_BUILD)/logs/6_final.time \
+	  env BUILD=$(ECO_BUILD) FINAL_FROM=$(ECO_LAST) CLOCK_PERIOD_PS=$(ECO_PERIOD_PS) \
+	  $(OPENROAD) flow/final.tcl > $(ECO_BUILD)/logs/6_final.log 2>&1 || (tail -n 20 $(ECO_BUILD)/logs/6_final.log; exit 1)
+	$(PYTHON_EXE) flow/stream.py $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.gds > $(ECO_BUILD)/logs/6_stream.log 2>&1 || (tail -n 20 $(ECO_BUILD)/logs/6_stream.log; exit 1)
+	$(PYTHON_EXE) flow/layout_image.py $(ECO_BUILD)/6_final.def $(ECO_BUILD)/reports/6_final.png
+
 # floorplan and scan rules on the placed database
 CHECK_DB = $(BUILD)/3_place.odb
 CHECK_STAGE = place
@@ -187,6 +208,13 @@ $(BUILD)/stamps/route.sum: flow/route.tcl $(STAGE_SCRIPTS) FORCE
 
 $(BUILD)/stamps/final.sum: flow/final.tcl flow/stream.py flow/layout_image.py $(STAGE_SCRIPTS) FORCE
 	@$(content_sum)
+
+ECO_SETTINGS = $(SETTINGS) $(ECO_PERIOD_PS) $(ECO_PASSES)
+$(ECO_BUILD)/stamps/setup_vt.sum: eco/setup_vt.tcl $(STAGE_SCRIPTS) FORCE
+	@mkdir -p $(@D); { echo '$(ECO_SETTINGS)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+$(ECO_BUILD)/stamps/final.sum: flow/final.tcl flow/stream.py flow/layout_image.py $(STAGE_SCRIPTS) FORCE
+	@mkdir -p $(@D); { echo '$(ECO_SETTINGS)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 # the eco switch changes this stage alone
 $(BUILD)/stamps/eco.sum: flow/eco.tcl flow/crossings.tcl flow/clock_source.tcl $(STAGE_SCRIPTS) FORCE

@@ -1,6 +1,11 @@
 source flow/setup.tcl
 
-read_db $build/5_3_eco.odb
+# the revision's last eco pass, or the base's eco stage
+if {[info exists ::env(FINAL_FROM)]} {
+  read_db $::env(FINAL_FROM)
+} else {
+  read_db $build/5_3_eco.odb
+}
 set ::clock_tree_built 1
 read_constraints
 check_macros

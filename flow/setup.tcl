@@ -32,6 +32,7 @@ foreach {corner tag} {slow SS fast FF} {
 
 proc read_constraints {} {
   global platform
+  set ::core_period $::env(CLOCK_PERIOD_PS)
   # cells kept out of repair
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
   # scan enable left free, so that shift paths get hold repair
