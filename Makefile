@@ -1,5 +1,6 @@
 DESIGN = viewport_splitter
 BUILD = build/vps
+ECO_BUILD = build/vps-eco
 THREADS = 8
 LANES = 2
 RTL_LIST = flow/rtl.f
@@ -115,7 +116,7 @@ clean:
 
 # project's own sign-off scripts on the final layout
 SIGNOFF_DB = $(BUILD)/6_final.odb
-.PHONY: ci signoff own-checks report-port-registers test-own-checks check-scan-shift check-four-state check-vt-share check-clock-skew check-floorplan-final bench-lanes1
+.PHONY: ci signoff own-checks report-port-registers test-own-checks check-scan-shift check-four-state check-vt-share check-clock-skew check-floorplan-final check-eco-unchanged bench-lanes1
 
 check-scan-shift:
 	scripts/scan_shift.sh $(SIGNOFF_DB)
@@ -133,6 +134,12 @@ report-port-registers:
 check-floorplan-final:
 	$(MAKE) check-floorplan CHECK_DB=$(SIGNOFF_DB) CHECK_STAGE=final
 
+# macros and the grid below M8 of the revision against the base, which the frozen table leaves out
+START_DB = $(BUILD)/6_final.odb
+ECO_DB = $(ECO_BUILD)/6_final.odb
+check-eco-unchanged:
+	START_DB=$(START_DB) ECO_DB=$(ECO_DB) $(OPENROAD) scripts/eco_unchanged.tcl
+
 own-checks: check-four-state check-scan-shift check-vt-share check-clock-skew check-floorplan-final
 
 # each own check must fail once on a bad input
@@ -142,6 +149,7 @@ test-own-checks:
 	tests/vt_share_bad.sh $(BUILD)/3_place.odb
 	tests/clock_skew_bad.sh $(BUILD)/3_place.odb $(BUILD)/4_cts.odb
 	$(MAKE) check-floorplan-wire-bad
+	tests/eco_unchanged_bad.sh $(SIGNOFF_DB)
 
 # the workload with one re-projection lane, a parameter that the sign-off bench does not set
 bench-lanes1:
