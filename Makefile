@@ -83,7 +83,6 @@ $(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(BUILD)/stamps/final.sum
 
 
 # the 1,100 MHz revision: timing eco passes on the base's routed database, into a build folder of its own
-ECO_BUILD = build/vps-eco
 ECO_PERIOD_PS = 909.0
 ECO_PASSES = setup_vt
 ECO_LAST = $(ECO_BUILD)/1_setup_vt.odb
