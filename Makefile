@@ -162,6 +162,15 @@ check-eco-unchanged:
 
 own-checks: check-four-state check-scan-shift check-vt-share check-clock-skew check-floorplan-final
 
+# the same scripts on the revision's layout, and its macros and grid against the base
+.PHONY: own-checks-eco
+own-checks-eco:
+	status=0; \
+	$(MAKE) -k check-scan-shift check-vt-share check-clock-skew check-floorplan-final \
+	  BUILD=$(ECO_BUILD) SIGNOFF_DB=$(ECO_BUILD)/6_final.odb CLOCK_PERIOD_PS=$(ECO_PERIOD_PS) || status=1; \
+	$(MAKE) check-eco-unchanged || status=1; \
+	exit $$status
+
 # each own check must fail once on a bad input
 test-own-checks:
 	tests/scan_shift_bad.sh $(BUILD)/3_place.odb
@@ -183,13 +192,20 @@ ci:
 	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-crossing-bad test-flow-checks
 	signoff run signoff/vps.toml --early $(BUILD)/3_place.odb --out build/signoff/ci-early -j $(THREADS)
 
-# the whole level from a clean build, then the sign-off command and the own scripts
+# both revisions from a clean build, base first and then the eco passes on its routed database, then the
+# sign-off command and the own scripts on both
 # the run's figures go to runs/signoff.csv; RECORD= leaves the file alone
 RECORD = --record
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
 	$(MAKE) final
-	status=0; $(MAKE) -k own-checks || status=1; signoff run signoff/vps.toml -j $(THREADS) $(RECORD) || status=1; exit $$status
+	$(MAKE) eco-revision
+	status=0; \
+	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
+	signoff run signoff/vps.toml -j $(THREADS) $(RECORD) || status=1; \
+	signoff run signoff/vps-eco.toml -j $(THREADS) $(RECORD) || status=1; \
+	exit $$status
 
 # a stage reruns when the content of its inputs or of the settings changes, not their dates
 SETTINGS = $(DESIGN) $(LANES) $(CLOCK_PERIOD_PS) $(ADDER_MAP) $(CARRY_MAP) $(ABC_SLVT) $(UTILIZATION) $(REPAIR_MARGIN) $(PLACE_DENSITY)

@@ -23,7 +23,7 @@ layers = ["M8", "M9"]
 figure = "period_ns"
 max = 0.909
 
-# change budget against the base's record (run r09): 51,182 standard cells, 7,367.71 um2 of cell area
+# change budget against the base's record (run r09): 51,182 standard cells, 7,367.7114 um2 of cell area
 [[goal]]
 figure = "eco_touched_pct"
 value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 51182"
@@ -31,7 +31,7 @@ max = 5.0
 
 [[goal]]
 figure = "eco_area_added_pct"
-value = "100.0 * (cell_area_um2 - 7367.71) / 7367.71"
+value = "100.0 * (cell_area_um2 - 7367.7114) / 7367.7114"
 max = 2.0
 
 [[mode]]
@@ -59,6 +59,8 @@ reason = "scan flops are swapped in after floorplan and stitched by location aft
 
 [power]
 mode = "func"
+# the workload at the revision's period
+workload = "test=workload,seed=1 +period_ns=0.909"
 
 [[allow]]
 what = "constant_output"
