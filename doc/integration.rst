@@ -126,17 +126,55 @@ so every flop shifts in ``shift`` mode.
 Physical
 ========
 
-The block is a rectangle of 141.264 x 197.640 um (1.4:1), with its long edges west and east.
-Its size is fixed at RTL freeze. The primitive port is on the west edge, copy port 0 on the north half of the east edge,
-copy port 1 on its south half and AXI, with ``axi_aresetn``, on the north edge. The clocks,
-``core_rst_n`` and scan are on the south edge.
+Both revisions have the same outline, pins, supply pins and keep-out. The block is a rectangle of
+141.264 x 197.640 um (1.4:1), with its long edges west and east. Its size is fixed at RTL freeze.
+Coordinates below are in um from the south-west corner of the die.
+
+Pins
+----
+
+Signal pins are on M4 on the west and east edges and on M5 on the north and south edges. Each
+bus is placed in bit order, with bit 0 at the south end of a west or east edge and at the west end
+of a north or south edge.
+
+===================================  =====  =====  ============  ==============================
+pins                                 edge   layer  span          order
+===================================  =====  =====  ============  ==============================
+``primitive_data[383:0]``            west   M4     80.4-117.1    bit 0 south, then
+                                                                 ``primitive_ready``,
+                                                                 ``primitive_valid``
+``copy1_credit``, ``copy1_data``,    east   M4     35.9-66.7     credit, data bit 0 to 319,
+``copy1_valid``                                                  valid, south to north
+``copy0_credit``, ``copy0_data``,    east   M4     130.8-161.6   credit, data bit 0 to 319,
+``copy0_valid``                                                  valid, south to north
+``axi_*``, ``axi_aresetn``           north  M5     69.4-79.6     alphabetical by port name,
+                                                                 west to east
+``core_clk``, ``core_rst_n``,        south  M5     70.9-73.1     ``core_clk``, ``core_rst_n``,
+``axi_aclk``, ``scan_*``                                         ``axi_aclk``, ``scan_enable``,
+                                                                 then ``scan_in[n]`` and
+                                                                 ``scan_out[n]`` in pairs
+===================================  =====  =====  ============  ==============================
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are block pins on the M8 and M9 straps of the block's grid, all 1.6 um wide.
+The M9 straps run north to south over the full height of the core, at a pitch of 21.6 um for
+each net, the first ``VDD`` strap at x 7.76 and the first ``VSS`` strap at x 5.36. The M8 straps
+run east to west over the full width, at a pitch of 10.8 um for each net, the first ``VDD`` strap
+at y 7.76 and the first ``VSS`` strap at y 5.36. The SoC grid connects from above M9 or to the M9
+straps. The block keeps its static drop within 2.5% of the supply on each rail, and the drop of
+the SoC grid adds to it.
+
+Keep-out
+--------
 
 A 12 x 12 um square, centred 40% of the width from the west edge and 45% of the height from the
-south edge (x 56.5, y 88.9 um from the south-west corner), is left for the SoC's process and thermal monitor. The block places no cells within
-2 um of it and routes nothing on M1 to M4 there. Block wiring on M5 and above may cross it.
-
-The supplies are reached on the block's M8 and M9 straps. The block keeps its static drop within
-2.5% of the supply on each rail, and the drop of the SoC grid adds to it.
+south edge (x 50.5 to 62.5, y 82.9 to 94.9), is left for the SoC's process and thermal monitor.
+The block keeps a 16 x 16 um square around it (x 48.5 to 64.5, y 80.9 to 96.9) free of cells,
+taps, fillers, M1 and M2 rails, grid vias and wiring on M1 to M4, and the abstract blocks M1 to
+M4 over it. The block's signal wiring on M5 to M7 and its grid straps on M5, M6, M8 and M9 cross
+the square, so the monitor must connect on M1 to M4 within it.
 
 Deliverables
 ============

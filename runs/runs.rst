@@ -19,6 +19,7 @@ r07   b1993ce    GDS, full sign-off        +20.6  0      +5.7    0         0    
 r08   5ba913f    GDS, timing sign-off      +29.3  0      +8.0    0         0      n/a
 r09   5cded92    GDS, recorded sign-off    +21.7  0      +6.3    0         0      7,368
 r10   d276cf5    ECO on r08, flow only     +19.2  0      -1.9    0         0      n/a
+r11   2fe97cb    ECO pass on r09, 909 ps   +10.4  0      +6.3    0         0      7,368
 ====  =========  ========================  =====  =====  ======  ========  =====  ==============
 
 r02's hold figure is with ideal clocks, before the tree; the tree stage repairs it. r03's DRC
@@ -36,3 +37,5 @@ r09 is one ``make signoff`` from a clean clone, SIGNOFF PASS (r09 record). ``lay
 final layout, drawn by ``flow/layout_image.py``.
 r10 ran the ECO stage with ``ECO=on`` on r08's routed database; its figures are the flow's own
 (r10 record).
+r11 is the 1,100 MHz revision, one pass of Vt swaps on r09's routed database, with the sign-off
+command's figures at 909 ps (r11 record).
