@@ -163,6 +163,50 @@ signoff:
 	$(MAKE) final
 	status=0; $(MAKE) -k own-checks || status=1; signoff run signoff/vps.toml -j $(THREADS) $(RECORD) || status=1; exit $$status
 
+# hand-off views of the base and of the 1,100 MHz revision, each into views/ of its build folder
+ECO_BUILD = build/vps-eco
+ECO_CLOCK_PERIOD_PS = 909
+.PHONY: views views-one views-check views-check-bad
+
+views: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
+	$(MAKE) views-one VIEW_BUILD=$(BUILD) VIEW_NAME=vps VIEW_PERIOD_PS=$(CLOCK_PERIOD_PS)
+	$(MAKE) views-one VIEW_BUILD=$(ECO_BUILD) VIEW_NAME=vps-eco VIEW_PERIOD_PS=$(ECO_CLOCK_PERIOD_PS)
+
+# the views of one revision from the final files in VIEW_BUILD, which this target does not rebuild
+VIEW_BUILD = $(BUILD)
+VIEW_NAME = vps
+VIEW_PERIOD_PS = $(CLOCK_PERIOD_PS)
+VIEW_DIR = $(VIEW_BUILD)/views
+VIEW_LOGS = $(VIEW_BUILD)/logs/views
+export VIEW_BUILD VIEW_NAME VIEW_PERIOD_PS VIEW_DIR
+view_step = /usr/bin/time -f '%e s wall, %M kB peak' -o $(VIEW_LOGS)/$(1).time env $(2) > $(VIEW_LOGS)/$(1).log 2>&1 || (tail -n 20 $(VIEW_LOGS)/$(1).log; exit 1)
+
+views-one:
+	rm -rf $(VIEW_DIR) $(VIEW_LOGS)
+	mkdir -p $(VIEW_DIR) $(VIEW_LOGS)
+	cp $(VIEW_BUILD)/6_final.gds $(VIEW_DIR)/$(VIEW_NAME).gds
+	cp $(VIEW_BUILD)/6_final.v $(VIEW_DIR)/$(VIEW_NAME).v
+	$(call view_step,abstract,$(OPENROAD) flow/views.tcl)
+	$(call view_step,sdc_func,VIEW_MODE=func $(OPENROAD) flow/view_sdc.tcl)
+	$(call view_step,sdc_shift,VIEW_MODE=shift $(OPENROAD) flow/view_sdc.tcl)
+	$(call view_step,model_slow,VIEW_CORNER=slow $(OPENROAD) flow/timing_model.tcl)
+	$(call view_step,model_typical,VIEW_CORNER=typical $(OPENROAD) flow/timing_model.tcl)
+	$(call view_step,model_fast,VIEW_CORNER=fast $(OPENROAD) flow/timing_model.tcl)
+	{ echo "clock insertion of $(VIEW_NAME): late arrival of the rising edge at the clock pins in ps, without derates"; \
+	  printf '%-8s %-8s %-9s %6s %7s %7s %7s\n' corner clock sinks pins min mean max; \
+	  cat $(foreach corner,slow typical fast,$(VIEW_LOGS)/clock_insertion_$(corner).txt); } > $(VIEW_DIR)/clock_insertion.txt
+	$(MAKE) views-check
+
+# every view read back once; a view that can't be read fails
+views-check:
+	mkdir -p $(VIEW_LOGS)
+	/usr/bin/time -f '%e s wall, %M kB peak' -o $(VIEW_LOGS)/check.time $(OPENROAD) scripts/check_views.tcl > $(VIEW_LOGS)/check.log 2>&1; \
+	  status=$$?; grep 'views_check:' $(VIEW_LOGS)/check.log; [ $$status -eq 0 ] || { tail -n 5 $(VIEW_LOGS)/check.log; exit 1; }
+
+# the load check must fail on faulty copies of the views
+views-check-bad:
+	tests/views_check_bad.sh
+
 # a stage reruns when the content of its inputs or of the settings changes, not their dates
 SETTINGS = $(DESIGN) $(LANES) $(CLOCK_PERIOD_PS) $(ADDER_MAP) $(CARRY_MAP) $(ABC_SLVT) $(UTILIZATION) $(REPAIR_MARGIN) $(PLACE_DENSITY)
 content_sum = mkdir -p $(@D); { echo '$(SETTINGS)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@

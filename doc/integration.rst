@@ -141,13 +141,41 @@ The supplies are reached on the block's M8 and M9 straps. The block keeps its st
 Deliverables
 ============
 
-Each revision (1,066.7 MHz and 1,100 MHz) is delivered with:
+Each revision is delivered as the files below. ``make views`` writes them into ``views/`` of the
+revision's build folder and reads each one back. The base revision is named ``vps`` and the
+1,100 MHz revision ``vps-eco``. In the table NAME stands for that name, and CORNER for ``slow``,
+``typical`` or ``fast``, which use the SS, TT and FF cell views. The cell is ``viewport_splitter``
+in every view.
 
-* GDS
-* LEF abstract
-* Liberty timing model
-* gate-level netlist
-* SPEF
-* SDC for each mode
+===============================  ==============================================================
+file                             content
+===============================  ==============================================================
+``NAME.gds``                     layout
+``NAME.v``                       gate-level netlist, without taps and fillers
+``NAME.lef``                     abstract with the signal pins on M4 and M5, the supply pins
+                                 ``VDD`` and ``VSS`` on M8 and M9, and obstructions
+``NAME_func.sdc``                constraints of the ``func`` mode at the revision's period
+``NAME_shift.sdc``               constraints of the ``shift`` mode
+``NAME_CORNER.lib``              timing model at the corner
+``NAME_CORNER.spef``             parasitics of the routed layout for the corner
+``clock_insertion.txt``          least, mean and greatest arrival of each clock at the register
+                                 and macro clock pins, for each corner
+===============================  ==============================================================
+
+The constraints need no other file. Times are in ps and loads in fF. Port delays are referenced
+to the clock pin of a register near the mean arrival of its clock (``-reference_pin``), and hold
+only with the netlist, its parasitics and propagated clocks.
+
+The abstract's obstructions cover the block on every layer, except the keep-out's square on M1 to
+M4 and on the implant layers, where the monitor is placed.
+
+Each timing model is written in a session of its own with only its corner's cell views loaded.
+The memories have a typical view only, which serves all three corners. The models are written
+without the input driving cell of the constraints, so that the SoC's own driver is not counted
+twice, and without derates. The three parasitic files hold the same extraction, since the kit has
+a single extraction rule set.
+
+The clock insertion is the late arrival of the rising edge from the clock pin, without derates
+and without a driver on the pin.
 
 The 1,100 MHz revision also comes with the record of each ECO pass.

@@ -1,0 +1,70 @@
+source flow/checks.tcl
+set platform $::env(PLATFORM_DIR)
+set name $::env(VIEW_NAME)
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEW_BUILD)/views
+set_thread_count $::env(THREADS)
+
+# one corner a session: with several loaded, the fast model gets the slow corner's clock-to-output
+source $platform/liberty_suppressions.tcl
+suppress_message STA 1111
+set tag [dict get {slow SS typical TT fast FF} $corner]
+foreach vt {RVT LVT SLVT} {
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date.lib.gz
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+}
+# rams have a typical view only
+foreach ram {fakeram_256x128 fakeram7_256x32} {
+  read_liberty $platform/lib/NLDM/$ram.lib
+}
+
+read_db $::env(VIEW_BUILD)/6_final.odb
+read_spef $views/${name}_$corner.spef
+
+# the model goes without driving cells, which write_timing_model counts into every arc of an input
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+set ::core_period $::env(VIEW_PERIOD_PS)
+read_sdc_checked $::env(FUNC_SDC)
+
+# liberty names take no hyphen
+set library [string map {- _} $name]_$corner
+write_timing_model -library_name $library -cell_name $::env(DESIGN) $views/${name}_$corner.lib
+puts "views: $views/${name}_$corner.lib"
+
+# clock insertion of the tree as built, without the derates of the constraints
+unset_timing_derate
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [[$inst getMaster] getName] 1
+  }
+}
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  set kind [expr {[dict exists $macros [get_property [$pin instance] ref_name]] ? "macros" : "registers"}]
+  dict lappend sinks $kind $pin
+}
+set arrivals {}
+dict for {kind pins} $sinks {
+  foreach pin $pins {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      error "views: [get_full_name $pin] has [llength $clocks] clocks"
+    }
+    dict lappend arrivals "[get_name $clocks] $kind" [get_property $pin arrival_max_rise]
+  }
+}
+set report [open $::env(VIEW_BUILD)/logs/views/clock_insertion_$corner.txt w]
+foreach key {{core_clk registers} {axi_aclk registers} {core_clk macros}} {
+  if {![dict exists $arrivals $key]} {
+    error "views: no $key pin has an arrival"
+  }
+  set times [dict get $arrivals $key]
+  lassign $key clock kind
+  puts $report [format "%-8s %-8s %-9s %6d %7.1f %7.1f %7.1f" $corner $clock $kind [llength $times] \
+    [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+}
+close $report

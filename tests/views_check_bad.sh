@@ -1,0 +1,66 @@
+#!/bin/bash
+# the views load check must fail on a faulty copy of the views
+set -u
+name=${VIEW_NAME:-vps}
+views=${VIEW_DIR:-${VIEW_BUILD:-${BUILD:-build/vps}}/views}
+work=${VIEW_BUILD:-${BUILD:-build/vps}}/tests/views_check
+openroad="openroad -no_init -no_splash -exit -threads ${THREADS:-4}"
+if [ ! -f "$views/${name}_slow.lib" ]; then
+  echo "FAIL no views in $views (make views-one first)"
+  exit 1
+fi
+
+# a copy of the views that links to every file but those at fault
+faulty_views() {
+  rm -rf "$work/views"
+  mkdir -p "$work/views"
+  for file in "$views"/*; do
+    ln -s "$(realpath "$file")" "$work/views/"
+  done
+  for file in "$@"; do
+    rm "$work/views/$file"
+  done
+}
+
+run_case() {
+  label=$1
+  shift
+  VIEW_DIR=$work/views $openroad scripts/check_views.tcl > "$work/$label.log" 2>&1
+  status=$?
+  if [ $status -eq 0 ]; then
+    echo "FAIL $label: the check passed"
+    return 1
+  fi
+  result=0
+  for pattern in "$@"; do
+    if grep -q -E "$pattern" "$work/$label.log"; then
+      echo "ok   $label: $(grep -m1 -E "$pattern" "$work/$label.log")"
+    else
+      echo "FAIL $label: failed without '$pattern'"
+      result=1
+    fi
+  done
+  return $result
+}
+
+failures=0
+mkdir -p "$work"
+
+# one fault in each of five views: a truncated gds and slow model, no power use on VDD, another
+# clock period, the parasitics of one net left out
+faulty_views $name.gds ${name}_slow.lib $name.lef ${name}_func.sdc ${name}_typical.spef
+head -c $(($(stat -c %s "$views/$name.gds") / 2)) "$views/$name.gds" > "$work/views/$name.gds"
+head -c $(($(stat -c %s "$views/${name}_slow.lib") / 2)) "$views/${name}_slow.lib" > "$work/views/${name}_slow.lib"
+sed '/^  PIN VDD/,/^  END VDD/s/USE POWER/USE SIGNAL/' "$views/$name.lef" > "$work/views/$name.lef"
+sed -E 's/^(create_clock -name core_clk -period )[0-9.]+/\11000.0000/' "$views/${name}_func.sdc" > "$work/views/${name}_func.sdc"
+awk '/^\*D_NET/ { net++ } net != 1 { print } /^\*END/ && net == 1 { net++ }' "$views/${name}_typical.spef" > "$work/views/${name}_typical.spef"
+run_case faults "views_check: FAIL gds " "views_check: FAIL slow liberty: " "views_check: FAIL lef: supply pins" \
+  "views_check: FAIL func sdc: core_clk period 1000" "views_check: FAIL typical spef: " || failures=$((failures + 1))
+
+# the slow model in place of the fast one
+faulty_views ${name}_fast.lib
+sed -E 's/^library \(([^)]*)_slow\)/library (\1_fast)/' "$views/${name}_slow.lib" > "$work/views/${name}_fast.lib"
+run_case slow_as_fast "views_check: FAIL liberty: [0-9]+ of [0-9]+ clock-to-output arcs are not faster" || failures=$((failures + 1))
+
+rm -rf "$work/views"
+exit $failures
