@@ -208,13 +208,11 @@ signoff:
 	exit $$status
 
 # hand-off views of the base and of the 1,100 MHz revision, each into views/ of its build folder
-ECO_BUILD = build/vps-eco
-ECO_CLOCK_PERIOD_PS = 909
 .PHONY: views views-one views-check views-check-bad
 
 views: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
 	$(MAKE) views-one VIEW_BUILD=$(BUILD) VIEW_NAME=vps VIEW_PERIOD_PS=$(CLOCK_PERIOD_PS)
-	$(MAKE) views-one VIEW_BUILD=$(ECO_BUILD) VIEW_NAME=vps-eco VIEW_PERIOD_PS=$(ECO_CLOCK_PERIOD_PS)
+	$(MAKE) views-one VIEW_BUILD=$(ECO_BUILD) VIEW_NAME=vps-eco VIEW_PERIOD_PS=$(ECO_PERIOD_PS)
 
 # the views of one revision from the final files in VIEW_BUILD, which this target does not rebuild
 VIEW_BUILD = $(BUILD)
