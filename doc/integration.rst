@@ -8,6 +8,26 @@ feeds two rasterizers from its east edge and is configured over AXI4-Lite from i
 These notes list what the SoC must provide around each instance. Ports and registers are defined
 in the Interface Specification, and the design in the Viewport Splitter Specification.
 
+Revisions
+=========
+
+Two revisions are delivered, with the same function, ports, outline, pins, supply pins, grid and
+clock tree. They differ only in the threshold voltage of 42 cells.
+
+============  ===========  ==================================================================
+revision      ``core_clk``  made by
+============  ===========  ==================================================================
+``vps``       1,066.7 MHz  the block's flow, signed off with ``signoff/vps.toml``
+``vps-eco``   1,100 MHz    one timing ECO pass on the base's routed database, signed off with
+                           ``signoff/vps-eco.toml``
+============  ===========  ==================================================================
+
+The 1,100 MHz revision exists because the LPDDR5X-8800 parts that ship with its stepping need
+the faster clock. Its pass swapped 42 LVT cells in the lanes' constant adders for SLVT cells of
+the same footprint, which took setup at 909 ps from -6.8 ps to +10.4 ps at the slow corner. No
+cell was added, moved or resized otherwise, no wire changed, and hold is as in the base. The
+record of the pass is kept with the ECO scripts and in the run records.
+
 Clocks
 ======
 
@@ -24,6 +44,21 @@ synchronizer, and the paths between the two clocks are timed as synchronous. The
 the ``core_clk`` and ``axi_aclk`` pins of an instance must stay within 20 ps, for setup and for
 hold, which is the allowance that the block's sign-off carries. The SoC's constraints must keep
 the two clocks related and never declare them asynchronous.
+
+Both revisions have the same trees. The table gives the latest arrival of the rising edge at the
+clock pins, from the block's clock pin, without derates or a driver on the pin, as ``make views``
+reports it for the base.
+
+=========  =========================  =========================  =========================
+corner     ``core_clk``, 6,908        ``axi_aclk``, 352          ``core_clk``, 12 macros
+           registers                  registers
+=========  =========================  =========================  =========================
+SS         223 to 313 ps, mean 278    312 to 333 ps, mean 323    287 to 329 ps, mean 305
+TT         167 to 244 ps, mean 211    237 to 250 ps, mean 242    217 to 255 ps, mean 233
+FF         136 to 205 ps, mean 173    194 to 203 ps, mean 197    177 to 213 ps, mean 193
+=========  =========================  =========================  =========================
+
+The ``core_clk`` pin drives two BUFx12f cells and the ``axi_aclk`` pin one BUFx4 cell.
 
 Resets
 ======
@@ -172,8 +207,8 @@ Keep-out
 A 12 x 12 um square, centred 40% of the width from the west edge and 45% of the height from the
 south edge (x 50.5 to 62.5, y 82.9 to 94.9), is left for the SoC's process and thermal monitor.
 The block keeps a 16 x 16 um square around it (x 48.5 to 64.5, y 80.9 to 96.9) free of cells,
-taps, fillers, M1 and M2 rails, grid vias and wiring on M1 to M4, and the abstract blocks M1 to
-M4 over it. The block's signal wiring on M5 to M7 and its grid straps on M5, M6, M8 and M9 cross
+taps, fillers, M1 and M2 rails, grid vias and wiring on M1 to M4, and the abstract leaves M1 to
+M4 open over it. The block's signal wiring on M5 to M7 and its grid straps on M5, M6, M8 and M9 cross
 the square, so the monitor must connect on M1 to M4 within it.
 
 Deliverables
@@ -201,8 +236,8 @@ file                             content
 ===============================  ==============================================================
 
 The constraints need no other file. Times are in ps and loads in fF. Port delays are referenced
-to the clock pin of a register near the mean arrival of its clock (``-reference_pin``), and hold
-only with the netlist, its parasitics and propagated clocks.
+to the clock pin of a register near the mean arrival of its clock (``-reference_pin``), so the
+constraints apply to the block's own netlist with its parasitics and propagated clocks.
 
 The abstract's obstructions cover the block on every layer, except the keep-out's square on M1 to
 M4 and on the implant layers, where the monitor is placed.
@@ -213,7 +248,14 @@ without the input driving cell of the constraints, so that the SoC's own driver 
 twice, and without derates. The three parasitic files hold the same extraction, since the kit has
 a single extraction rule set.
 
+Each model holds the block's ports with their pin capacitance, setup and hold arcs from every
+input to its clock, clock-to-output arcs from the clock to every output, and the clock pins'
+insertion in those arcs. The slow model uses the SS cell views at 0.63 V and 100 C, the typical
+one TT and the fast one FF. The model is read for the SoC's timing at the block's boundary. For
+hold inside the block with the SoC's clock tree, flat timing with the netlist and its parasitics
+is the reference, because the block's sign-off leaves 6.3 ps of hold at FF.
+
 The clock insertion is the late arrival of the rising edge from the clock pin, without derates
 and without a driver on the pin.
 
-The 1,100 MHz revision also comes with the record of each ECO pass.
+The 1,100 MHz revision also comes with the record of its ECO pass.
