@@ -634,7 +634,8 @@ crossing registers, as described under Clock tree.
 The 1,100 MHz revision is made by timing ECO passes on the routed base database, with the RTL,
 netlist logic, macros, pins, power grid and clock tree frozen. The passes may touch at most 5%
 of the standard-cell instances and add at most 2% cell area. Its constraints keep the base's
-setup uncertainty of 28.125 ps, which is stricter than 3% of 909 ps (27.27 ps).
+setup uncertainty of 28.125 ps, which is stricter than 3% of 909 ps (27.27 ps). One pass of
+threshold-voltage swaps meets 909 ps, as the ECO Passes of the 1,100 MHz Revision describe.
 
 Scan and clock gating
 =====================
@@ -707,7 +708,8 @@ that let the multiplies fit two stages at 937.5 ps. The first placed layout (run
 42,617 cells and 2,831 taps and endcaps with two lanes, 45,448 instances before the clock tree
 and hold repair, which lands near 50,000. One lane would land near 34,000, so ``LANES`` is 2.
 Every run reports the count against the estimate. SLVT cells may make up at most 35% of the
-cells, and the base revision stays near 20% to leave room for the ECO.
+cells. The plan kept the base near 20% to leave room for the ECO, and the base closed with 3.5%,
+which leaves more.
 
 Floorplan
 =========

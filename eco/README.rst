@@ -46,5 +46,6 @@ SLVT share                        3.5%                3.6%
 ================================  ==================  ==================
 
 The figures come from the sign-off command in run r11 (r11 record), which ran the pass on r09's
-routed database. The swap list is written to
+routed database. Release run r13, which rebuilt the base from a clean clone, gave the same swaps
+and figures (r13 record). The swap list is written to
 ``build/vps-eco/reports/1_setup_vt.swaps``.

@@ -20,6 +20,8 @@ r08   5ba913f    GDS, timing sign-off      +29.3  0      +8.0    0         0    
 r09   5cded92    GDS, recorded sign-off    +21.7  0      +6.3    0         0      7,368
 r10   d276cf5    ECO on r08, flow only     +19.2  0      -1.9    0         0      n/a
 r11   2fe97cb    ECO pass on r09, 909 ps   +10.4  0      +6.3    0         0      7,368
+r12   164a558    both revisions, sign-off  +21.7  0      +6.3    0         0      7,368
+r13   d832c9e    release 1.0, both revs.   +21.7  0      +6.3    0         0      7,368
 ====  =========  ========================  =====  =====  ======  ========  =====  ==============
 
 r02's hold figure is with ideal clocks, before the tree; the tree stage repairs it. r03's DRC
@@ -34,8 +36,12 @@ r07 is the first layout of the active set in the configuration unit (r07 record)
 same RTL with the gated branches delayed at their clock gates; r08 ran only the slack, clocks and
 electrical checks of the sign-off command (r08 record).
 r09 is one ``make signoff`` from a clean clone, SIGNOFF PASS (r09 record). ``layout.png`` is r09's
-final layout, drawn by ``flow/layout_image.py``.
+final layout, drawn by the flow's layout picture script.
 r10 ran the ECO stage with ``ECO=on`` on r08's routed database; its figures are the flow's own
 (r10 record).
 r11 is the 1,100 MHz revision, one pass of Vt swaps on r09's routed database, with the sign-off
 command's figures at 909 ps (r11 record).
+r12 and r13 are each one ``make signoff`` from a clean clone, which builds the base and then the
+revision on its routed database. Their figures are the base's; the revision's setup at 909 ps is
++10.4 ps in both, with the same hold and cell area (r13 record). r13 also ran ``make views`` and
+is release 1.0. ``layout.png`` is r09's final layout, and r12 and r13 rebuilt the same netlist.
