@@ -14,13 +14,13 @@ Revisions
 Two revisions are delivered, with the same function, ports, outline, pins, supply pins, grid and
 clock tree. They differ only in the threshold voltage of 42 cells.
 
-============  ===========  ==================================================================
+============  ============  =================================================================
 revision      ``core_clk``  made by
-============  ===========  ==================================================================
-``vps``       1,066.7 MHz  the block's flow, signed off with ``signoff/vps.toml``
-``vps-eco``   1,100 MHz    one timing ECO pass on the base's routed database, signed off with
-                           ``signoff/vps-eco.toml``
-============  ===========  ==================================================================
+============  ============  =================================================================
+``vps``       1,066.7 MHz   the block's flow, signed off with ``signoff/vps.toml``
+``vps-eco``   1,100 MHz     one timing ECO pass on the base's routed database, signed off with
+                            ``signoff/vps-eco.toml``
+============  ============  =================================================================
 
 The 1,100 MHz revision exists because the LPDDR5X-8800 parts that ship with its stepping need
 the faster clock. Its pass swapped 42 LVT cells in the lanes' constant adders for SLVT cells of
