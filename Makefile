@@ -15,23 +15,19 @@ ADDER_MAP = 0
 CARRY_MAP = kogge-stone
 ABC_SLVT = 1
 
-# timing eco on the routed database: off passes it unchanged, as the signed-off run r05 was built;
-# on repairs and routes every net again, and misses hold and port skew yet (r06)
-ECO = off
-
 # floorplan and placement
 UTILIZATION = 0.53
 REPAIR_MARGIN = 0.06
 PLACE_DENSITY = 0.60
 
 export PYTHON_EXE DESIGN BUILD THREADS LANES RTL_LIST FUNC_SDC SHIFT_SDC PLATFORM_DIR CLOCK_PERIOD_PS
-export ADDER_MAP CARRY_MAP ABC_SLVT UTILIZATION REPAIR_MARGIN PLACE_DENSITY ECO
+export ADDER_MAP CARRY_MAP ABC_SLVT UTILIZATION REPAIR_MARGIN PLACE_DENSITY
 export TMPDIR = /tmp
 
 RTL_FILES := $(shell grep -v '^\#' $(RTL_LIST))
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: synth floorplan place cts grt route final eco check-floorplan check-floorplan-bad check-floorplan-crossing-bad check-floorplan-wire-bad test-flow-checks clean
+.PHONY: synth floorplan place cts grt route final check-floorplan check-floorplan-bad check-floorplan-crossing-bad check-floorplan-wire-bad test-flow-checks clean
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -40,7 +36,6 @@ cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 final: $(BUILD)/6_final.odb
-eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sum
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -70,12 +65,7 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/stamps/route.sum
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_route.time \
 	  $(OPENROAD) flow/route.tcl > $(BUILD)/logs/5_route.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_route.log; exit 1)
 
-# timing eco on the routed database, for the last violations
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_route.odb $(BUILD)/stamps/eco.sum
-	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_3_eco.time \
-	  $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/5_3_eco.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_3_eco.log; exit 1)
-
-$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(BUILD)/stamps/final.sum
+$(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(BUILD)/stamps/final.sum
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/6_final.time \
 	  $(OPENROAD) flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1 || (tail -n 20 $(BUILD)/logs/6_final.log; exit 1)
 	$(PYTHON_EXE) flow/stream.py $(BUILD)/6_final.def $(BUILD)/6_final.gds > $(BUILD)/logs/6_stream.log 2>&1 || (tail -n 20 $(BUILD)/logs/6_stream.log; exit 1)
@@ -281,9 +271,6 @@ $(ECO_BUILD)/stamps/setup_vt.sum: eco/setup_vt.tcl $(STAGE_SCRIPTS) FORCE
 $(ECO_BUILD)/stamps/final.sum: flow/final.tcl flow/stream.py flow/layout_image.py $(STAGE_SCRIPTS) FORCE
 	@mkdir -p $(@D); { echo '$(ECO_SETTINGS)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
-# the eco switch changes this stage alone
-$(BUILD)/stamps/eco.sum: flow/eco.tcl flow/crossings.tcl flow/clock_source.tcl $(STAGE_SCRIPTS) FORCE
-	@mkdir -p $(@D); { echo '$(SETTINGS) eco $(ECO)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 .PHONY: FORCE
 FORCE:

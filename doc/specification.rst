@@ -841,7 +841,5 @@ core tree's. Crossing registers of either clock that still arrive more than 15 p
 latest one are then moved behind a delay buffer on their leaf net, at most six registers to a
 buffer, in up to four rounds. The latest arrival is held fixed, and a register that its buffer
 would push more than 3 ps past it stays on its leaf. Registers on port paths are never moved,
-because their port budgets count from the mean arrival of their clock. When the ECO stage is on,
-it repeats the trim on the routed database with its extraction, within 12 ps, and puts a buffer
-beside any register clock pin over 55 ps of slew at the slow corner. The project's skew script
+because their port budgets count from the mean arrival of their clock. The project's skew script
 measures the result on the final layout, pair by pair.

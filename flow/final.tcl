@@ -1,10 +1,10 @@
 source flow/setup.tcl
 
-# the revision's last eco pass, or the base's eco stage
+# the revision's last eco pass, or the base's routed database
 if {[info exists ::env(FINAL_FROM)]} {
   read_db $::env(FINAL_FROM)
 } else {
-  read_db $build/5_3_eco.odb
+  read_db $build/5_route.odb
 }
 set ::clock_tree_built 1
 read_constraints

@@ -76,12 +76,3 @@ set filler_cells {}
 foreach vt {L SL R} {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
-
-# timing eco on the routed database
-set eco_setup_margin 0.0
-set eco_hold_margin 5.0
-# crossing registers of both clocks on the extracted trees, in ps
-set eco_crossing_window 12.0
-set eco_crossing_groups {6 3 1 1}
-# register clock pins at the slow corner, for the 60 ps at the typical corner
-set eco_clock_slew_limit 55.0

@@ -38,7 +38,8 @@ electrical checks of the sign-off command (r08 record).
 r09 is one ``make signoff`` from a clean clone, SIGNOFF PASS (r09 record). ``layout.png`` is r09's
 final layout, drawn by the flow's layout picture script.
 r10 ran the ECO stage with ``ECO=on`` on r08's routed database; its figures are the flow's own
-(r10 record).
+(r10 record). The ECO stage has since been removed from the flow, and r06 and r10 are kept as
+history.
 r11 is the 1,100 MHz revision, one pass of Vt swaps on r09's routed database, with the sign-off
 command's figures at 909 ps (r11 record).
 r12 and r13 are each one ``make signoff`` from a clean clone, which builds the base and then the
