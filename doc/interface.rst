@@ -368,6 +368,15 @@ W1C clear of ``CREDIT_OVERFLOWn`` and a new overflow        The clear acts at th
 transfer in the cycle before a reset is first sampled low   It completes at that edge and is then discarded
                                                             with the domain's state. An AXI access taken
                                                             then gets no response.
+STATUS W1C write taken at the ``axi_aclk`` edge that first  The write completes at that edge and gets no
+samples ``axi_aresetn`` low                                 response. Its ``CREDIT_OVERFLOWn`` clear acts as
+                                                            at any other edge W, with the same outcome for
+                                                            a credit ignored at W or in the next two core
+                                                            cycles, because the flags belong to the core
+                                                            domain. Its ``COMMIT_ERROR`` clear acts at that
+                                                            edge too, and two ``axi_aclk`` edges later the
+                                                            reset returns the rest of STATUS to its reset
+                                                            value.
 transfer offered in the first cycle after a reset ends      Taken when the ports open, in the cycle after
                                                             the second edge that samples the reset high.
 core reset during a commit, before an AXI edge has seen     The active set returns to its reset value, and
