@@ -21,7 +21,7 @@ foreach ram {fakeram_256x128 fakeram7_256x32} {
 }
 
 read_db $::env(VIEW_BUILD)/6_final.odb
-read_spef $views/${name}_$corner.spef
+read_spef $views/$name.spef
 
 # the model goes without driving cells, which write_timing_model counts into every arc of an input
 proc set_driving_cell {args} {}

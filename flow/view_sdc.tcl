@@ -5,7 +5,7 @@ set views $::env(VIEW_BUILD)/views
 
 read_db $::env(VIEW_BUILD)/6_final.odb
 foreach corner {slow fast} {
-  read_spef -corner $corner $views/${name}_$corner.spef
+  read_spef -corner $corner $views/$name.spef
 }
 
 # port budgets from the routed trees, at the revision's period

@@ -77,15 +77,11 @@ proc check_clocks {mode expected} {
   }
 }
 
-# parasitics of each corner, each under its own name so that no file fills another's gaps
-set readable {}
-foreach corner {slow typical fast} {
-  if {![read_quietly "$corner spef" [list read_spef -name $corner $views/${name}_$corner.spef]]} {
-    continue
-  }
-  dict set readable $corner 1
+# parasitics, one extraction for every corner
+set readable [read_quietly spef [list read_spef $views/$name.spef]]
+if {$readable} {
   # only drivers of nets without a load (unused inputs, open macro outputs) may go without parasitics
-  tee -quiet -variable log [list report_parasitic_annotation -name $corner -report_unannotated]
+  tee -quiet -variable log [list report_parasitic_annotation -report_unannotated]
   set missing 0
   set dangling 0
   foreach line [split $log "\n"] {
@@ -101,17 +97,16 @@ foreach corner {slow typical fast} {
       incr missing
     }
   }
-  puts "views_check: $corner spef, $dangling drivers of nets without a load unannotated"
+  puts "views_check: spef, $dangling drivers of nets without a load unannotated"
   if {$missing > 0} {
-    fail "$corner spef: $missing drivers of loaded nets have no parasitics"
+    fail "spef: $missing drivers of loaded nets have no parasitics"
   }
 }
 
 # sdc of each mode, the functional one timed with the typical parasitics
 read_quietly "func sdc" [list read_sdc $views/${name}_func.sdc]
 check_clocks func [list core_clk $period axi_aclk [expr {2.0 * $period}]]
-if {[dict exists $readable typical]} {
-  read_spef $views/${name}_typical.spef
+if {$readable} {
   puts [format "views_check: func sdc, worst setup slack %.1f ps with typical cells and parasitics" [expr {1e12 * [sta::worst_slack_cmd max]}]]
 }
 
@@ -157,13 +152,28 @@ if {$master eq "NULL"} {
   if {[lsort $signals] ne $ports} {
     fail "lef: [llength $signals] signal pins against the netlist's [llength $ports] ports, or other names"
   }
-  if {$supplies ne {VDD {POWER M8 M9} VSS {GROUND M8 M9}} && $supplies ne {VSS {GROUND M8 M9} VDD {POWER M8 M9}}} {
-    fail "lef: supply pins $supplies, not VDD (POWER) and VSS (GROUND) on M8 and M9"
+  if {$supplies ne {VDD {POWER M9} VSS {GROUND M9}} && $supplies ne {VSS {GROUND M9} VDD {POWER M9}}} {
+    fail "lef: supply pins $supplies, not VDD (POWER) and VSS (GROUND) on M9"
   }
   foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     if {![dict exists $obstructions $layer]} {
       fail "lef: no obstruction on $layer"
     }
+  }
+
+  # every pin and strap open on its layer, obstructions apart
+  source flow/abstract_check.tcl
+  set covered [pins_under_obstructions $master]
+  set overlaps [overlapping_obstructions $master]
+  puts "views_check: lef [llength $covered] pin shapes within the clearance of an obstruction, [llength $overlaps] overlapping obstructions"
+  foreach fault [lrange $covered 0 9] {
+    puts "views_check: covered $fault"
+  }
+  if {[llength $covered] > 0} {
+    fail "lef: [llength $covered] pin shapes under obstructions, first [lindex $covered 0]"
+  }
+  if {[llength $overlaps] > 0} {
+    fail "lef: [llength $overlaps] overlapping obstructions, first [lindex $overlaps 0]"
   }
 }
 

@@ -5,7 +5,7 @@ name=${VIEW_NAME:-vps}
 views=${VIEW_DIR:-${VIEW_BUILD:-${BUILD:-build/vps}}/views}
 work=${VIEW_BUILD:-${BUILD:-build/vps}}/tests/views_check
 openroad="openroad -no_init -no_splash -exit -threads ${THREADS:-4}"
-if [ ! -f "$views/${name}_slow.lib" ]; then
+if [ ! -f "$views/${name}_slow.lib" ] || [ ! -f "$views/$name.spef" ]; then
   echo "FAIL no views in $views (make views-one first)"
   exit 1
 fi
@@ -48,14 +48,33 @@ mkdir -p "$work"
 
 # one fault in each of five views: a truncated gds and slow model, no power use on VDD, another
 # clock period, the parasitics of one net left out
-faulty_views $name.gds ${name}_slow.lib $name.lef ${name}_func.sdc ${name}_typical.spef
+faulty_views $name.gds ${name}_slow.lib $name.lef ${name}_func.sdc $name.spef
 head -c $(($(stat -c %s "$views/$name.gds") / 2)) "$views/$name.gds" > "$work/views/$name.gds"
 head -c $(($(stat -c %s "$views/${name}_slow.lib") / 2)) "$views/${name}_slow.lib" > "$work/views/${name}_slow.lib"
 sed '/^  PIN VDD/,/^  END VDD/s/USE POWER/USE SIGNAL/' "$views/$name.lef" > "$work/views/$name.lef"
 sed -E 's/^(create_clock -name core_clk -period )[0-9.]+/\11000.0000/' "$views/${name}_func.sdc" > "$work/views/${name}_func.sdc"
-awk '/^\*D_NET/ { net++ } net != 1 { print } /^\*END/ && net == 1 { net++ }' "$views/${name}_typical.spef" > "$work/views/${name}_typical.spef"
+awk '/^\*D_NET/ { net++ } net != 1 { print } /^\*END/ && net == 1 { net++ }' "$views/$name.spef" > "$work/views/$name.spef"
 run_case faults "views_check: FAIL gds " "views_check: FAIL slow liberty: " "views_check: FAIL lef: supply pins" \
-  "views_check: FAIL func sdc: core_clk period 1000" "views_check: FAIL typical spef: " || failures=$((failures + 1))
+  "views_check: FAIL func sdc: core_clk period 1000" "views_check: FAIL spef: " || failures=$((failures + 1))
+
+# the obstruction put back over the first signal pin and over a VDD strap, and a second M6
+# obstruction on the first
+faulty_views $name.lef
+awk '
+  /^  PIN / { pin = $2 }
+  pin != "" && !signal && /^        RECT/ && pin !~ /^VDD|^VSS/ { signal = $2 " " $3 " " $4 " " $5; signal_layer = layer }
+  pin == "VDD" && !strap && /^        RECT/ && layer == "M9" { strap = $2 " " $3 " " $4 " " $5 }
+  /^      LAYER/ { layer = $2 }
+  /^  OBS/ { obstruction = 1 }
+  { print }
+  obstruction && /^    LAYER M4 ;/ && signal_layer == "M4" { print "     RECT  " signal " ;" }
+  obstruction && /^    LAYER M5 ;/ && signal_layer == "M5" { print "     RECT  " signal " ;" }
+  obstruction && /^    LAYER M9 ;/ { print "     RECT  " strap " ;" }
+  obstruction && /^    LAYER M6 ;/ { print "     RECT  0.000 0.000 10.000 10.000 ;" }
+' "$views/$name.lef" > "$work/views/$name.lef"
+run_case covered_pin "views_check: covered [^ ]+ M[45] " "views_check: covered VDD M9 " \
+  "views_check: FAIL lef: [0-9]+ pin shapes under obstructions" "views_check: FAIL lef: [0-9]+ overlapping obstructions" \
+  || failures=$((failures + 1))
 
 # the slow model in place of the fast one
 faulty_views ${name}_fast.lib
