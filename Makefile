@@ -229,6 +229,8 @@ views-one:
 	cp $(VIEW_BUILD)/6_final.gds $(VIEW_DIR)/$(VIEW_NAME).gds
 	cp $(VIEW_BUILD)/6_final.v $(VIEW_DIR)/$(VIEW_NAME).v
 	$(call view_step,abstract,$(OPENROAD) flow/views.tcl)
+	$(call view_step,soc_route,SOC_ROUTE_DIR=$(VIEW_LOGS) timeout 900 $(OPENROAD) scripts/soc_route_test.tcl)
+	grep 'soc_route:' $(VIEW_LOGS)/soc_route.log
 	$(call view_step,sdc_func,VIEW_MODE=func $(OPENROAD) flow/view_sdc.tcl)
 	$(call view_step,sdc_shift,VIEW_MODE=shift $(OPENROAD) flow/view_sdc.tcl)
 	$(call view_step,model_slow,VIEW_CORNER=slow $(OPENROAD) flow/timing_model.tcl)
@@ -248,6 +250,11 @@ views-check:
 # the load check must fail on faulty copies of the views
 views-check-bad:
 	tests/views_check_bad.sh
+
+# the top-level route must fail on an abstract with one pin that the SoC can't reach
+.PHONY: soc-route-bad
+soc-route-bad:
+	tests/soc_route_bad.sh
 
 # a stage reruns when the content of its inputs or of the settings changes, not their dates
 SETTINGS = $(DESIGN) $(LANES) $(CLOCK_PERIOD_PS) $(ADDER_MAP) $(CARRY_MAP) $(ABC_SLVT) $(UTILIZATION) $(REPAIR_MARGIN) $(PLACE_DENSITY)
