@@ -208,7 +208,7 @@ signoff:
 	exit $$status
 
 # hand-off views of the base and of the 1,100 MHz revision, each into views/ of its build folder
-.PHONY: views views-one views-check views-check-bad
+.PHONY: views views-one views-check views-check-bad models-compare models-compare-bad
 
 views: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
 	$(MAKE) views-one VIEW_BUILD=$(BUILD) VIEW_NAME=vps VIEW_PERIOD_PS=$(CLOCK_PERIOD_PS)
@@ -220,7 +220,7 @@ VIEW_NAME = vps
 VIEW_PERIOD_PS = $(CLOCK_PERIOD_PS)
 VIEW_DIR = $(VIEW_BUILD)/views
 VIEW_LOGS = $(VIEW_BUILD)/logs/views
-export VIEW_BUILD VIEW_NAME VIEW_PERIOD_PS VIEW_DIR
+export VIEW_BUILD VIEW_NAME VIEW_PERIOD_PS VIEW_DIR VIEW_LOGS
 view_step = /usr/bin/time -f '%e s wall, %M kB peak' -o $(VIEW_LOGS)/$(1).time env $(2) > $(VIEW_LOGS)/$(1).log 2>&1 || (tail -n 20 $(VIEW_LOGS)/$(1).log; exit 1)
 
 views-one:
@@ -238,6 +238,7 @@ views-one:
 	  printf '%-8s %-8s %-9s %6s %7s %7s %7s\n' corner clock sinks pins min mean max; \
 	  cat $(foreach corner,slow typical fast,$(VIEW_LOGS)/clock_insertion_$(corner).txt); } > $(VIEW_DIR)/clock_insertion.txt
 	$(MAKE) views-check
+	$(MAKE) models-compare
 
 # every view read back once; a view that can't be read fails
 views-check:
@@ -248,6 +249,35 @@ views-check:
 # the load check must fail on faulty copies of the views
 views-check-bad:
 	tests/views_check_bad.sh
+
+# Each timing model against the netlist with its parasitics at its corner, a session for each side
+# and corner, into VIEW_LOGS. Setup and hold agree within 0.001 ps and the netlist's own clock-to-output
+# is linear between the tables' loads within 0.07 ps, so the tolerance leaves room only for the
+# writer's lumped load on the output driver.
+MODEL_TOLERANCE_PS = 2.0
+STA = sta -no_init -no_splash -exit -threads $(THREADS)
+export MODEL_TOLERANCE_PS
+models-compare:
+	mkdir -p $(VIEW_LOGS)
+	status=0; \
+	for corner in slow typical fast; do \
+	  rm -f $(VIEW_LOGS)/model_compare_$$corner* $(VIEW_LOGS)/model_derates_$$corner.txt; \
+	  /usr/bin/time -f '%e s wall, %M kB peak' -o $(VIEW_LOGS)/compare_netlist_$$corner.time \
+	    env VIEW_CORNER=$$corner $(OPENROAD) flow/model_compare_netlist.tcl > $(VIEW_LOGS)/compare_netlist_$$corner.log 2>&1 \
+	    || { tail -n 20 $(VIEW_LOGS)/compare_netlist_$$corner.log; status=1; continue; }; \
+	  /usr/bin/time -f '%e s wall, %M kB peak' -o $(VIEW_LOGS)/compare_$$corner.time \
+	    env VIEW_CORNER=$$corner $(STA) flow/model_compare.tcl > $(VIEW_LOGS)/compare_$$corner.log 2>&1 || status=1; \
+	  grep -E '^model compare: (PASS|FAIL .*: [0-9]+ faults)' $(VIEW_LOGS)/compare_$$corner.log \
+	    || { tail -n 5 $(VIEW_LOGS)/compare_$$corner.log; status=1; }; \
+	done; \
+	for corner in slow typical fast; do \
+	  cat $(VIEW_LOGS)/model_compare_$$corner.txt $(VIEW_LOGS)/model_derates_$$corner.txt || status=1; \
+	done > $(VIEW_LOGS)/model_compare.txt; \
+	exit $$status
+
+# the comparison must fail on copies of a model with one arc changed
+models-compare-bad:
+	tests/models_compare_bad.sh
 
 # a stage reruns when the content of its inputs or of the settings changes, not their dates
 SETTINGS = $(DESIGN) $(LANES) $(CLOCK_PERIOD_PS) $(ADDER_MAP) $(CARRY_MAP) $(ABC_SLVT) $(UTILIZATION) $(REPAIR_MARGIN) $(PLACE_DENSITY)
