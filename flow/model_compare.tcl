@@ -3,7 +3,10 @@ set design $::env(DESIGN)
 set name $::env(VIEW_NAME)
 set corner $::env(VIEW_CORNER)
 set logs $::env(VIEW_LOGS)
-set tolerance $::env(MODEL_TOLERANCE_PS)
+set tolerances [dict create setup $::env(MODEL_CHECK_TOLERANCE_PS) hold $::env(MODEL_CHECK_TOLERANCE_PS)]
+foreach kind {max min through_max through_min} {
+  dict set tolerances $kind $::env(MODEL_TOLERANCE_PS)
+}
 set model [expr {[info exists ::env(MODEL_LIB)] ? $::env(MODEL_LIB) : "$::env(VIEW_DIR)/${name}_$corner.lib"}]
 
 # a warning while reading the model, the top level or the conditions fails
@@ -144,7 +147,7 @@ foreach port [lsort -dictionary [lsort -unique [concat [dict keys $netlist] [dic
       if {![dict exists $largest $kind] || abs($difference) > abs([lindex [dict get $largest $kind] 0])} {
         dict set largest $kind [list $difference $port $clock $rf $netlist_value $model_value]
       }
-      if {abs($difference) > $tolerance} {
+      if {abs($difference) > [dict get $tolerances $kind]} {
         lappend faults [format "%s %s %s %s: model %.3f ps, netlist %.3f ps, %.3f ps apart" $port $kind $clock $rf $model_value $netlist_value $difference]
       }
     }
@@ -180,7 +183,7 @@ proc say {line} {
   puts $::report $line
   puts "model compare: $line"
 }
-say "$name at $corner: [file tail $model] against the netlist with its parasitics, tolerance $tolerance ps"
+say "$name at $corner: [file tail $model] against the netlist with its parasitics, tolerance [dict get $tolerances setup] ps on setup and hold, [dict get $tolerances max] ps on clock-to-output"
 say [format "%-12s %5s %12s  %-20s %-9s %-5s %12s %12s" kind arcs difference port clock edge netlist model]
 foreach kind {setup hold max min through_max through_min} {
   if {![dict exists $counts $kind]} {

@@ -15,8 +15,8 @@ for file in "$model" "$logs/model_compare_slow.sdc" "$logs/model_compare_slow_ne
     exit 1
   fi
 done
-if [ -z "${MODEL_TOLERANCE_PS:-}" ]; then
-  echo "FAIL MODEL_TOLERANCE_PS is not set (make models-compare-bad)"
+if [ -z "${MODEL_TOLERANCE_PS:-}" ] || [ -z "${MODEL_CHECK_TOLERANCE_PS:-}" ]; then
+  echo "FAIL MODEL_TOLERANCE_PS or MODEL_CHECK_TOLERANCE_PS is not set (make models-compare-bad)"
   exit 1
 fi
 
@@ -59,7 +59,7 @@ run_case() {
 }
 
 failures=0
-run_case setup_plus_3ps "primitive_valid setup core_clk rise: " primitive_valid setup_rising rise_constraint 3.0 || failures=$((failures + 1))
+run_case setup_plus_0.1ps "primitive_valid setup core_clk rise: " primitive_valid setup_rising rise_constraint 0.1 || failures=$((failures + 1))
 run_case hold_dropped "axi_wdata[7] hold axi_aclk: no such arc in the model" "axi_wdata[7]" hold_rising - drop || failures=$((failures + 1))
 run_case output_plus_3ps "copy1_data[100] max core_clk fall: " "copy1_data[100]" rising_edge cell_fall 3.0 || failures=$((failures + 1))
 run_case port_dropped "core_rst_n is missing from the model" core_rst_n - - drop || failures=$((failures + 1))
