@@ -247,11 +247,11 @@ views-check-bad:
 soc-route-bad:
 	tests/soc_route_bad.sh
 
-# Each timing model against the netlist with its parasitics at its corner, a session for each side
-# and corner, into VIEW_LOGS. Setup and hold are single values that agree within 0.001 ps. The
-# netlist's clock-to-output is linear between the tables' loads within 0.07 ps, and the output
-# tolerance covers what write_timing_model's tables lose by taking the driver's load as lumped,
-# 1.84 ps at most on the base in models written with the loads set before the parasitics were read.
+# Each timing model, late and early, against the netlist with its parasitics at its corner, a
+# session for each side and corner, into VIEW_LOGS. Setup and hold are single values that agree
+# within 0.001 ps. The netlist's clock-to-output is linear between the tables' loads within 0.07 ps,
+# and the output tolerance covers what write_timing_model's tables lose by taking the driver's load
+# as lumped, 1.84 ps at most on the base.
 MODEL_CHECK_TOLERANCE_PS = 0.01
 MODEL_TOLERANCE_PS = 2.0
 STA = sta -no_init -no_splash -exit -threads $(THREADS)

@@ -193,12 +193,12 @@ pins                                 edge   layer  span          order
 Supplies
 --------
 
-``VDD`` and ``VSS`` are block pins on the M8 and M9 straps of the block's grid, all 1.6 um wide.
+``VDD`` and ``VSS`` are block pins on the M9 straps of the block's grid, which are 1.6 um wide.
 The M9 straps run north to south over the full height of the core, at a pitch of 21.6 um for
 each net, the first ``VDD`` strap at x 7.76 and the first ``VSS`` strap at x 5.36. The M8 straps
 run east to west over the full width, at a pitch of 10.8 um for each net, the first ``VDD`` strap
-at y 7.76 and the first ``VSS`` strap at y 5.36. The SoC grid connects from above M9 or to the M9
-straps. The block keeps its static drop within 2.5% of the supply on each rail, and the drop of
+at y 7.76 and the first ``VSS`` strap at y 5.36. The SoC grid connects to the M9 straps with vias
+from Pad. The M8 straps are not pins, because the SoC can reach the grid only through M9. The block keeps its static drop within 2.5% of the supply on each rail, and the drop of
 the SoC grid adds to it.
 
 Keep-out
@@ -226,11 +226,12 @@ file                             content
 ``NAME.gds``                     layout
 ``NAME.v``                       gate-level netlist, without taps and fillers
 ``NAME.lef``                     abstract with the signal pins on M4 and M5, the supply pins
-                                 ``VDD`` and ``VSS`` on M8 and M9, and obstructions
+                                 ``VDD`` and ``VSS`` on M9, and obstructions
 ``NAME_func.sdc``                constraints of the ``func`` mode at the revision's period
 ``NAME_shift.sdc``               constraints of the ``shift`` mode
-``NAME_CORNER.lib``              timing model at the corner
-``NAME_CORNER.spef``             parasitics of the routed layout for the corner
+``NAME_CORNER.lib``              timing model at the corner, for the late analysis
+``NAME_CORNER_early.lib``        timing model at the corner, for the early analysis
+``NAME.spef``                    parasitics of the routed layout, for every corner
 ``clock_insertion.txt``          least, mean and greatest arrival of each clock at the register
                                  and macro clock pins, for each corner
 ===============================  ==============================================================
@@ -239,21 +240,85 @@ The constraints need no other file. Times are in ps and loads in fF. Port delays
 to the clock pin of a register near the mean arrival of its clock (``-reference_pin``), so the
 constraints apply to the block's own netlist with its parasitics and propagated clocks.
 
-The abstract's obstructions cover the block on every layer, except the keep-out's square on M1 to
-M4 and on the implant layers, where the monitor is placed.
+Abstract
+--------
 
-Each timing model is written in a session of its own with only its corner's cell views loaded.
-The memories have a typical view only, which serves all three corners. The models are written
-without the input driving cell of the constraints, so that the SoC's own driver is not counted
-twice, and without derates. The three parasitic files hold the same extraction, since the kit has
-a single extraction rule set.
+The abstract is obstructed on M1 to M9 and on the implant layers, except where the SoC needs
+access. The keep-out's 16 x 16 um square is open on M1 to M4 and the implants for the monitor.
+Each signal pin is open on its own layer from the die edge to 72 nm beyond its inner end and
+sides. The 72 nm is the layer's spacing to a wide shape, which applies because the kit's
+technology LEF counts obstructions at their drawn width (``USEMINSPACING OBS OFF``). The pins sit
+at a 0.096 um pitch, so each row of pins is open as one strip 0.156 um deep. M9 is open 1 um
+around each ``VDD`` and ``VSS`` strap, which is the spacing of M9 to a wide shape, so that the
+SoC grid can drop vias from Pad onto the straps. The obstructions are written as rectangles that
+do not overlap, and ``make views`` fails if a pin shape lies within the clearance of an
+obstruction on its layer.
 
-Each model holds the block's ports with their pin capacitance, setup and hold arcs from every
-input to its clock, clock-to-output arcs from the clock to every output, and the clock pins'
-insertion in those arcs. The slow model uses the SS cell views at 0.63 V and 100 C, the typical
-one TT and the fast one FF. The model is read for the SoC's timing at the block's boundary. For
-hold inside the block with the SoC's clock tree, flat timing with the netlist and its parasitics
-is the reference, because the block's sign-off leaves 6.3 ps of hold at FF.
+The abstract carries no antenna data. The kit's LEF files, its technology LEF included, have
+neither antenna rules nor antenna areas on the cells' pins, so there is nothing to derive the
+block's pin figures from or to check them against.
+
+``make views`` also places each revision's abstract as a macro in a test die 25.92 um larger on
+every side, connects every signal pin to a port on the die edge and routes those nets alone
+with the OpenROAD global and detailed routers, together with a Pad grid that connects to the M9
+straps. The test requires no violation from the router, every net routed in one piece from its
+port onto the block's pin, no wire within the clearance of a block obstruction, and Pad vias onto
+both supplies' straps. RESULT_SOC_ROUTE
+
+Timing models
+-------------
+
+Each corner has two models. ``NAME_CORNER.lib`` holds the block's ports with their pin
+capacitance, setup and hold arcs from every input to its clock, the latest clock-to-output from
+the clock to every output, and the clock pins' insertion. ``NAME_CORNER_early.lib`` is the same
+model with the earliest clock-to-output, because the model writer gives each output only its
+latest one, which is up to 183 ps later than the earliest change at SS. The SoC reads the first
+for the late and the second for the early analysis of the corner (``read_liberty -max`` and
+``read_liberty -min`` in OpenSTA). The slow models use the SS cell views at 0.63 V and 100 C, the
+typical ones TT and the fast ones FF.
+
+Each model is written in a session of its own with only its corner's cell views loaded. The
+memories have a typical view only, which serves all three corners. The early model shifts each
+output's table by the netlist's earliest less latest arrival at the load of the constraints. Both
+arrivals end in the port's one driver, so the shift holds at other loads up to that driver's
+dependence on its input slew. The models are written without the input driving cell of the
+constraints, so that the SoC's own driver is not counted twice.
+
+The models carry no derates, and the SoC applies its own OCV to their arcs. The table gives what
+the block's own 5% on cells and nets makes of its worst port arcs at SS in the base, in ps.
+
+===========================  ===================  =========  ========  =======
+arc                          port                 no derate  5%        change
+===========================  ===================  =========  ========  =======
+RESULT_DERATES
+===========================  ===================  =========  ========  =======
+
+A clock-to-output arc holds the whole path, so 5% on the arc gives the block's own figure. A setup
+or hold arc is the difference between the data path and the clock insertion, and 5% on each of
+them adds 5% of their sum, more than 5% of the arc. The memories' extra 10% is not in the models,
+and it changes no port arc, because no path from or to a port passes through a memory.
+
+``make views`` compares each pair of models with the block's own timing at its corner. One
+session times the netlist of the final layout with the corner's cell views and the parasitics,
+and a second times the two models in a top level of the model's ports. Both use the clocks, case
+analysis and output loads of the ``func`` constraints, propagated clocks, a zero input delay at
+every input against each clock, and no driving cell, derate or clock uncertainty. For every port
+and both transitions, each session reports the setup and hold requirement at each input against
+the clock edge at the clock pin, and the latest and earliest clock-to-output at each output. A
+port or arc on one side only, or a difference over the tolerance, fails. The tolerance is 0.01 ps
+on setup and hold, which are single values in the models, and 2 ps on clock-to-output, since the
+model writer takes each output driver's load as lumped, which is up to 1.84 ps off the netlist
+with its parasitics at SS. RESULT_MODEL_COMPARE
+
+For hold inside the block with the SoC's clock tree, flat timing with the netlist and its
+parasitics is the reference, because the block's sign-off leaves 6.3 ps of hold at FF.
+
+Parasitics
+----------
+
+The parasitics are one file, because the kit has a single extraction rule set, and the SoC reads
+it for each corner (``read_spef -corner`` in OpenSTA). Three files with corner names would hold
+the same extraction and suggest three.
 
 The clock insertion is the late arrival of the rising edge from the clock pin, without derates
 and without a driver on the pin.

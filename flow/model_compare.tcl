@@ -8,6 +8,7 @@ foreach kind {max min through_max through_min} {
   dict set tolerances $kind $::env(MODEL_TOLERANCE_PS)
 }
 set model [expr {[info exists ::env(MODEL_LIB)] ? $::env(MODEL_LIB) : "$::env(VIEW_DIR)/${name}_$corner.lib"}]
+set early_model [expr {[info exists ::env(MODEL_EARLY_LIB)] ? $::env(MODEL_EARLY_LIB) : "$::env(VIEW_DIR)/${name}_${corner}_early.lib"}]
 
 # a warning while reading the model, the top level or the conditions fails
 proc read_quietly {command} {
@@ -24,10 +25,12 @@ proc read_quietly {command} {
   }
 }
 
-read_quietly [list read_liberty $model]
+# the late model for setup and the latest output, the early one for hold and the earliest output
+read_quietly [list read_liberty -max $model]
+read_quietly [list read_liberty -min $early_model]
 set cells [get_lib_cells -quiet */$design]
-if {[llength $cells] != 1} {
-  error "model compare: $model holds [llength $cells] cells named $design"
+if {[llength $cells] != 2} {
+  error "model compare: $model and $early_model hold [llength $cells] cells named $design, not one each"
 }
 
 # a top level with the model's ports, each bus by its range
@@ -183,7 +186,7 @@ proc say {line} {
   puts $::report $line
   puts "model compare: $line"
 }
-say "$name at $corner: [file tail $model] against the netlist with its parasitics, tolerance [dict get $tolerances setup] ps on setup and hold, [dict get $tolerances max] ps on clock-to-output"
+say "$name at $corner: [file tail $model] and [file tail $early_model] against the netlist with its parasitics, tolerance [dict get $tolerances setup] ps on setup and hold, [dict get $tolerances max] ps on clock-to-output"
 say [format "%-12s %5s %12s  %-20s %-9s %-5s %12s %12s" kind arcs difference port clock edge netlist model]
 foreach kind {setup hold max min through_max through_min} {
   if {![dict exists $counts $kind]} {

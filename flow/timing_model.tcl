@@ -21,13 +21,15 @@ foreach ram {fakeram_256x128 fakeram7_256x32} {
 }
 
 read_db $::env(VIEW_BUILD)/6_final.odb
-read_spef $views/$name.spef
 
 # the model goes without driving cells, which write_timing_model counts into every arc of an input
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 set ::core_period $::env(VIEW_PERIOD_PS)
 read_sdc_checked $::env(FUNC_SDC)
+
+# the parasitics after the output loads, which OpenSTA misses when they are set later
+read_spef $views/$name.spef
 
 # liberty names take no hyphen
 set library [string map {- _} $name]_$corner
@@ -68,3 +70,56 @@ foreach key {{core_clk registers} {axi_aclk registers} {core_clk macros}} {
     [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
 }
 close $report
+
+# The writer gives each output one clock-to-output table, the latest. The early model shifts each
+# table by the netlist's earliest less latest arrival at the constraints' load, for hold at the
+# SoC's receivers. Both paths end in the port's one driver, so the shift holds at other loads too,
+# up to the driver's dependence on its input slew.
+source flow/port_timing.tcl
+set figures [port_timing_figures [port_timing_conditions]]
+set stream [open $views/${name}_$corner.lib]
+set lines [split [read $stream] "\n"]
+close $stream
+set written {}
+set pin ""
+set shifted 0
+foreach line $lines {
+  if {[regexp {^\s*library\s*\((\S+)\)} $line -> library_name]} {
+    set line [string map [list "($library_name)" "(${library_name}_early)"] $line]
+  } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set clock ""
+    set arc ""
+    set table ""
+  } elseif {[regexp {^\s*related_pin : "(\S+)"} $line -> clock]} {
+  } elseif {[regexp {^\s*timing_type : (\w+)} $line -> arc]} {
+  } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\(} $line -> table]} {
+  } elseif {[regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head values tail] && $arc eq "rising_edge" && $table in {cell_rise cell_fall}} {
+    if {![dict exists $figures $pin]} {
+      error "views: $pin of the model is not a port of the netlist"
+    }
+    lassign [dict get $figures $pin] direction rows
+    if {$direction ne "output" || ![dict exists $rows [list max $clock]] || ![dict exists $rows [list min $clock]]} {
+      error "views: no latest and earliest arrival at $pin from $clock"
+    }
+    set rf [dict get {cell_rise rise cell_fall fall} $table]
+    set shift [expr {[dict get $rows [list min $clock] $rf] - [dict get $rows [list max $clock] $rf]}]
+    set line $head[join [lmap value [split $values ,] {format %.5f [expr {$value + $shift}]}] ,]$tail
+    incr shifted
+  }
+  lappend written $line
+}
+set tables 0
+dict for {port entry} $figures {
+  lassign $entry direction rows
+  if {$direction eq "output" && $rows ni {clock none}} {
+    incr tables [expr {2 * [llength [lsearch -all -index 0 [dict keys $rows] max]]}]
+  }
+}
+if {$shifted == 0 || $shifted != $tables} {
+  error "views: $shifted clock-to-output tables shifted in $views/${name}_$corner.lib, $tables expected"
+}
+set stream [open $views/${name}_${corner}_early.lib w]
+puts -nonewline $stream [join $written "\n"]
+close $stream
+puts "views: $views/${name}_${corner}_early.lib, $shifted clock-to-output tables at the earliest arrival"

@@ -234,6 +234,35 @@ foreach corner {slow typical fast} {
     [llength $setups] [tcl::mathfunc::min {*}$setups] [tcl::mathfunc::max {*}$setups]]
 }
 
+# each early model with the late one's arcs, and no output later than in the late one
+foreach corner {slow typical fast} {
+  set file $views/${name}_${corner}_early.lib
+  if {![read_quietly "$corner early liberty" [list read_liberty $file]] || ![dict exists $models $corner]} {
+    continue
+  }
+  set early [model_arcs $file]
+  set late [dict get $models $corner]
+  if {[lsort [dict keys $early]] ne [lsort [dict keys $late]]} {
+    fail "$corner early liberty: arcs other than the late model's"
+    continue
+  }
+  set later 0
+  set outputs 0
+  dict for {key value} $late {
+    if {[lindex $key 2] ne "rising_edge"} {
+      continue
+    }
+    incr outputs
+    if {[lindex [dict get $early $key] 1] > [lindex $value 1]} {
+      incr later
+    }
+  }
+  puts "views_check: $corner early liberty, $outputs clock-to-output arcs, $later later than in the late model"
+  if {$outputs == 0 || $later > 0} {
+    fail "$corner early liberty: $later of $outputs clock-to-output arcs later than in the late model"
+  }
+}
+
 # each clock-to-output arc faster at the fast corner than at the slow one
 if {[dict exists $models slow] && [dict exists $models fast]} {
   set slow [dict get $models slow]

@@ -1,5 +1,6 @@
 #!/bin/bash
-# the model comparison must fail on copies of the slow model with one arc changed or left out
+# the model comparison must fail on copies of the slow models with one arc changed, or with one arc or port
+# left out of both
 set -u
 name=${VIEW_NAME:-vps}
 build=${VIEW_BUILD:-${BUILD:-build/vps}}
@@ -9,7 +10,8 @@ work=$build/tests/models_compare
 python=${PYTHON_EXE:-python3}
 sta="sta -no_init -no_splash -exit -threads ${THREADS:-4}"
 model=$views/${name}_slow.lib
-for file in "$model" "$logs/model_compare_slow.sdc" "$logs/model_compare_slow_netlist.txt"; do
+early_model=$views/${name}_slow_early.lib
+for file in "$model" "$early_model" "$logs/model_compare_slow.sdc" "$logs/model_compare_slow_netlist.txt"; do
   if [ ! -f "$file" ]; then
     echo "FAIL no $file (make views-one first)"
     exit 1
@@ -25,23 +27,30 @@ mkdir -p "$work"
 ln -s "$(realpath "$logs/model_compare_slow.sdc")" "$(realpath "$logs/model_compare_slow_netlist.txt")" "$work/"
 
 compare() {
-  VIEW_LOGS=$work VIEW_CORNER=slow MODEL_LIB=$1 $sta flow/model_compare.tcl > "$2" 2>&1
+  VIEW_LOGS=$work VIEW_CORNER=slow MODEL_LIB=$1 MODEL_EARLY_LIB=$2 $sta flow/model_compare.tcl > "$3" 2>&1
 }
 
 # the unchanged model first, whose faults the others must not merely repeat
-compare "$model" "$work/unchanged.log"
+compare "$model" "$early_model" "$work/unchanged.log"
 unchanged=$?
 grep -E '^model compare: (PASS|FAIL .*: [0-9]+ faults)' "$work/unchanged.log" || { echo "FAIL unchanged: no verdict"; exit 1; }
 
 run_case() {
   label=$1
   pattern=$2
-  shift 2
-  if ! $python tests/cases/model_arc_edit.py "$model" "$work/$label.lib" "$@"; then
-    echo "FAIL $label: no faulty model made"
-    return 1
+  which=$3
+  shift 3
+  late=$model
+  early=$early_model
+  if [ "$which" != late ]; then
+    early=$work/${label}_early.lib
+    $python tests/cases/model_arc_edit.py "$early_model" "$early" "$@" || { echo "FAIL $label: no faulty model made"; return 1; }
   fi
-  compare "$work/$label.lib" "$work/$label.log"
+  if [ "$which" != early ]; then
+    late=$work/$label.lib
+    $python tests/cases/model_arc_edit.py "$model" "$late" "$@" || { echo "FAIL $label: no faulty model made"; return 1; }
+  fi
+  compare "$late" "$early" "$work/$label.log"
   status=$?
   line=$(grep -m1 -F "model compare: FAIL $pattern" "$work/$label.log")
   if [ $status -eq 0 ]; then
@@ -59,9 +68,10 @@ run_case() {
 }
 
 failures=0
-run_case setup_plus_0.1ps "primitive_valid setup core_clk rise: " primitive_valid setup_rising rise_constraint 0.1 || failures=$((failures + 1))
-run_case hold_dropped "axi_wdata[7] hold axi_aclk: no such arc in the model" "axi_wdata[7]" hold_rising - drop || failures=$((failures + 1))
-run_case output_plus_3ps "copy1_data[100] max core_clk fall: " "copy1_data[100]" rising_edge cell_fall 3.0 || failures=$((failures + 1))
-run_case port_dropped "core_rst_n is missing from the model" core_rst_n - - drop || failures=$((failures + 1))
+run_case setup_plus_0.1ps "primitive_valid setup core_clk rise: " late primitive_valid setup_rising rise_constraint 0.1 || failures=$((failures + 1))
+run_case hold_dropped "axi_wdata[7] hold axi_aclk: no such arc in the model" both "axi_wdata[7]" hold_rising - drop || failures=$((failures + 1))
+run_case output_plus_3ps "copy1_data[100] max core_clk fall: " late "copy1_data[100]" rising_edge cell_fall 3.0 || failures=$((failures + 1))
+run_case early_output_minus_3ps "copy0_valid min core_clk rise: " early copy0_valid rising_edge cell_rise -3.0 || failures=$((failures + 1))
+run_case port_dropped "core_rst_n is missing from the model" both core_rst_n - - drop || failures=$((failures + 1))
 echo "unchanged model: exit $unchanged"
 exit $failures

@@ -81,5 +81,17 @@ faulty_views ${name}_fast.lib
 sed -E 's/^library \(([^)]*)_slow\)/library (\1_fast)/' "$views/${name}_slow.lib" > "$work/views/${name}_fast.lib"
 run_case slow_as_fast "views_check: FAIL liberty: [0-9]+ of [0-9]+ clock-to-output arcs are not faster" || failures=$((failures + 1))
 
+# the late model in place of the early one, every output as late as in the late model, and one arc
+# a picosecond later
+faulty_views ${name}_typical_early.lib
+awk '
+  /^library \(/ { sub(/\)/, "_early)") }
+  /pin\("primitive_ready"\)/ { pin = 1 }
+  pin && /cell_rise/ { table = 1 }
+  pin && table && /values\("/ { match($0, /values\("[0-9.]+/); first = substr($0, RSTART + 8, RLENGTH - 8); sub(first, sprintf("%.5f", first + 1)); pin = 0; table = 0 }
+  { print }
+' "$views/${name}_typical.lib" > "$work/views/${name}_typical_early.lib"
+run_case late_as_early "views_check: FAIL typical early liberty: 1 of [0-9]+ clock-to-output arcs later than in the late model" || failures=$((failures + 1))
+
 rm -rf "$work/views"
 exit $failures
