@@ -136,7 +136,7 @@ clean:
 
 # project's own sign-off scripts on the final layout
 SIGNOFF_DB = $(BUILD)/6_final.odb
-.PHONY: ci signoff own-checks report-port-registers test-own-checks check-scan-shift check-four-state check-vt-share check-clock-skew check-floorplan-final check-eco-unchanged bench-lanes1
+.PHONY: ci signoff own-checks report-port-registers test-own-checks check-scan-shift check-four-state check-vt-share check-clock-skew check-floorplan-final check-eco-unchanged bench-lanes1 bench-probe test-bench
 
 check-scan-shift:
 	scripts/scan_shift.sh $(SIGNOFF_DB)
@@ -184,10 +184,20 @@ test-own-checks:
 bench-lanes1:
 	scripts/bench_lanes1.sh
 
+# every run of the bench with the design's registers checked against its predictions, which the
+# sign-off bench may not do because it also runs on the netlists
+bench-probe:
+	scripts/bench_probe.sh $(RTL_LIST)
+
+# the bench's directed rounds and the register checks must fail on faulty copies of the rtl
+test-bench:
+	tests/bench_bad.sh
+
 # the test command: function checks, the flow through placement with its checks, early sign-off
 ci:
 	signoff run signoff/vps.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(THREADS)
 	$(MAKE) bench-lanes1
+	$(MAKE) bench-probe
 	$(MAKE) place
 	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-crossing-bad test-flow-checks
 	signoff run signoff/vps.toml --early $(BUILD)/3_place.odb --out build/signoff/ci-early -j $(THREADS)

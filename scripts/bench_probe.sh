@@ -53,7 +53,8 @@ status=0
 for test in $(printf '%s\n' $tests | paste -d ' ' - - | tr -d '+' | tr ' ' ','); do
   log="$work/run.$test.log"
   grep -E "^PROBE|^BENCH FAIL" "$log" | head -n 8
-  if [ "$(tail -n 1 "$log")" != 0 ] || grep -q "BENCH FAIL" "$log" || ! grep -q "^BENCH PASS$" "$log"; then
+  if [ "$(tail -n 1 "$log")" != 0 ] || grep -q "BENCH FAIL" "$log" || ! grep -q "^BENCH PASS$" "$log" ||
+     { [ "$top" = vps_probe_tb ] && ! grep -q "^PROBE PASS$" "$log"; }; then
     echo "bench_probe: FAIL $test (log $log)"
     status=1
   else
