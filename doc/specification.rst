@@ -689,6 +689,69 @@ in which the commit copies the shadow set into a core-domain active set in the c
 unit and the units load their local copies from it one core cycle later (commit be7c9ad). The
 outline below was fixed at freeze, and the change added 311 registers inside it.
 
+Verification
+============
+
+The testbench ``vps_tb`` drives every port of the block, with an AXI4-Lite master and the two
+rasterizers' credit returns, and a reference model predicts every copy, STATUS read, write
+response and commit outcome. Its twelve runs cover the workload and its throughput, latency,
+credits, boxes and clamping, resets, AXI accesses, commits under traffic, seam ownership, a busy
+region, back-to-back input, record reuse and resets during a commit. Directed rounds place events
+on exact edges. These include STATUS clears with extra credits from W - 3 to W + 3, a clear taken
+at the first edge of an AXI reset, a credit in the cycle of a pick, and resets at each step of the
+commit, among them an AXI reset between the release of a core reset and the commit that the core
+makes again. The sign-off command runs the bench on the RTL, on the synthesized and the final
+netlists, for line and branch coverage and against its mutants of the RTL.
+
+The sign-off bench sees only the ports, since it also runs on the netlists. The probe bench
+(``vps_probe_tb``, ``make bench-probe``, part of CI) runs the same twelve tests around it and checks
+the design's registers at every core edge: both ``CREDIT_OVERFLOWn`` flags against the bench's
+prediction, the commit request and acknowledge against the commit procedure, and every load of
+the active set and the local copies, its edge and its contents. ``make test-bench`` shows each
+directed round and each register check failing on a copy of the RTL with one fault.
+
+==========================================  ==========================================================
+case                                        how it is checked
+==========================================  ==========================================================
+STATUS clear taken at the first edge that   ``resets``: the clear's handshake ends at that edge, with
+samples ``axi_aresetn`` low                 a credit ignored at none, E0, E0 + 1 or E0 + 2. No
+                                            response comes, COMMIT_ERROR falls at E0, and the flags
+                                            follow the table of Clocking, in the registers edge by
+                                            edge and in STATUS after the reset.
+credit ignored in the cycle of a pick       ``credits``: with the counter at ``CREDITS``, the port
+                                            then sends ``CREDITS`` - 1 copies with credits withheld
+                                            and the flag reads 1. The probe checks the counter and
+                                            the flag edge by edge.
+load edge of a commit                       The probe checks every load in the registers at the
+                                            predicted edge, one edge after the copy into the active
+                                            set, and fails on a load where none is predicted.
+commits that a reset ends                   The same check covers the loads that a reset leaves
+                                            standing, so a commit ended without a load is checked
+                                            too.
+AXI reset after a core reset, before the    ``commit_resets``: AXI reset E0 from E2 - 1 to E2 + 3 of
+commit is made again                        the core reset. The reset set is active up to E2 + 1 and
+                                            the committed set from E2 + 2.
+flag state that no read returns             A read at AXI edge R returns the flag after R - 1, and
+                                            R - 1 is never an AXI edge. A flag set at W by a credit
+                                            at W - 1 and cleared at W + 1 is therefore never read.
+                                            The probe checks the flag register at every core edge.
+acknowledge held without ``request_open``   Changes the acknowledge only between E0 + 1 and E2 of an
+                                            AXI reset, where the closed AXI ports and the masked
+                                            request hide it from every output. The probe catches
+                                            it, the port-level bench can't.
+==========================================  ==========================================================
+
+Gaps that remain:
+
+* Two faults of the acknowledge's hold term (the hold on the request without ``request_open``,
+  and the load gated by the request) can't be seen at the ports. Only the probe bench catches
+  them, and it is outside sign-off, so it adds nothing to the mutant score.
+* The reset rounds apply resets of one edge. The clear at E0 and the commit made again after a
+  core reset are not repeated with longer resets.
+* The credit at a pick is placed once per port, on one primitive without contention.
+* The probe's prediction of the load edge uses the bench's own formula for the empty pipeline,
+  so a fault in that formula would reach both the port and the register checks.
+
 Size
 ====
 

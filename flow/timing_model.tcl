@@ -5,20 +5,8 @@ set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_BUILD)/views
 set_thread_count $::env(THREADS)
 
-# one corner a session: with several loaded, the fast model gets the slow corner's clock-to-output
-source $platform/liberty_suppressions.tcl
-suppress_message STA 1111
-set tag [dict get {slow SS typical TT fast FF} $corner]
-foreach vt {RVT LVT SLVT} {
-  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date.lib.gz
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-}
-# rams have a typical view only
-foreach ram {fakeram_256x128 fakeram7_256x32} {
-  read_liberty $platform/lib/NLDM/$ram.lib
-}
+source flow/corner_libraries.tcl
+read_corner_libraries $platform $corner
 
 read_db $::env(VIEW_BUILD)/6_final.odb
 

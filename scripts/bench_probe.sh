@@ -13,27 +13,9 @@ if [ ! -s "$rtl_list" ]; then
   exit 1
 fi
 
-# behavioural clock gate: the enable is latched while the clock is low
-cat > "$work/clock_gate.sv" <<'MODEL'
-module ICGx1_ASAP7_75t_R (
-  output logic GCLK,
-  input logic CLK,
-  input logic ENA,
-  input logic SE
-);
-  logic enable;
-  always_latch begin
-    if (!CLK) begin
-      enable = ENA | SE;
-    end
-  end
-  assign GCLK = CLK & enable;
-endmodule
-MODEL
-
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module "$top" \
-  -Mdir "$work/obj" -o bench -j 4 $(grep -v '^#' "$rtl_list") tb/models/*.sv "$work/clock_gate.sv" \
+  -Mdir "$work/obj" -o bench -j 4 $(grep -v '^#' "$rtl_list") tb/models/*.sv tb/clock_gate_model.sv \
   tb/vps_model.sv tb/vps_stimulus.sv tb/vps_tb.sv tb/vps_probe_tb.sv > "$work/build.log" 2>&1; then
   tail -n 20 "$work/build.log"
   echo "bench_probe: FAIL the bench does not build (log $work/build.log)"
