@@ -238,3 +238,46 @@ the configuration unit. The findings were these.
      - low
      - Item 1 now gives the two-step load.
      - none needed
+
+Review of the release 1.0 views
+-------------------------------
+
+The hand-off views of release 1.0 were read as an SoC team would use them, and each finding was
+shown on the release's own files. None needed a change of RTL, netlist or layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - The abstract's obstructions covered every signal pin on its own layer and both supplies'
+       M8 and M9 straps. Routed in a test die, every one of the 1,161 signal wires and every Pad
+       via onto the straps lay within the clearance of a block obstruction.
+     - high
+     - Each signal pin is open on its layer to the die edge, M9 is open around the straps, and
+       the supply pins are on M9 only (Integration Notes, Abstract).
+     - the views' load check and the test die's route in ``make views``
+   * - 18
+     - The timing models read the parasitics before the constraints set the output loads, which
+       OpenSTA then did not see, so every clock-to-output arc was late, by up to 23 ps at SS. Each
+       output had only its latest clock-to-output, up to 183 ps after its earliest change at SS,
+       which a top-level hold check would take as the earliest too.
+     - high
+     - The parasitics are read after the constraints, and each corner has an early model.
+     - the model comparison in ``make views``
+   * - 19
+     - The Interface Specification gave no outcome for a STATUS clear taken at the edge that
+       first samples ``axi_aresetn`` low.
+     - low
+     - The outcome is given, and it is what the RTL does.
+     - resets
+   * - 20
+     - The flow's ECO stage with ``ECO=on`` missed hold by 1.9 ps (r10), and no revision used it.
+     - low
+     - The stage is removed. A later repair of a routed database is a pass in ``eco/``.
+     - none needed

@@ -263,7 +263,12 @@ every side, connects every signal pin to a port on the die edge and routes those
 with the OpenROAD global and detailed routers, together with a Pad grid that connects to the M9
 straps. The test requires no violation from the router, every net routed in one piece from its
 port onto the block's pin, no wire within the clearance of a block obstruction, and Pad vias onto
-both supplies' straps. RESULT_SOC_ROUTE
+both supplies' straps. In run r14 both revisions passed: all 1,161 signal nets routed in one
+piece with no violation and clear of every obstruction, with 126 vias from Pad onto the seven M9
+straps of each supply. The abstract of release 1.0, whose obstructions covered its pins and
+straps, fails the test on every net and every via, although the router itself accepts those
+wires, so the test's own clearance check is what finds it. ``make soc-route-bad`` shows the test
+failing on abstracts with one pin covered.
 
 Timing models
 -------------
@@ -290,7 +295,10 @@ the block's own 5% on cells and nets makes of its worst port arcs at SS in the b
 ===========================  ===================  =========  ========  =======
 arc                          port                 no derate  5%        change
 ===========================  ===================  =========  ========  =======
-RESULT_DERATES
+setup                        ``axi_araddr[3]``    295.8      339.2     +43.4
+hold                         ``axi_aresetn``      289.7      306.6     +16.9
+latest clock-to-output       ``primitive_ready``  699.9      734.8     +35.0
+earliest clock-to-output     ``copy1_data[36]``   361.1      343.1     -18.1
 ===========================  ===================  =========  ========  =======
 
 A clock-to-output arc holds the whole path, so 5% on the arc gives the block's own figure. A setup
@@ -308,7 +316,22 @@ the clock edge at the clock pin, and the latest and earliest clock-to-output at 
 port or arc on one side only, or a difference over the tolerance, fails. The tolerance is 0.01 ps
 on setup and hold, which are single values in the models, and 2 ps on clock-to-output, since the
 model writer takes each output driver's load as lumped, which is up to 1.84 ps off the netlist
-with its parasitics at SS. RESULT_MODEL_COMPARE
+with its parasitics at SS. In run r14 the models of both revisions passed at every corner, with
+the same largest differences, model less netlist, in ps.
+
+=======  ========  ========  ======================  ========================
+corner   setup     hold      latest clock-to-output  earliest clock-to-output
+=======  ========  ========  ======================  ========================
+SS       -0.0006   -0.0001   -1.84                   -1.84
+TT       +0.0005   +0.0001   -1.66                   -1.65
+FF       +0.0009   +0.0000   -1.61                   -1.61
+=======  ========  ========  ======================  ========================
+
+Each corner compared 375 setup and 375 hold arcs and 692 outputs, both transitions. The largest
+changes by the derates among all port arcs are +25.2 ps of hold (``axi_awaddr[9]``) and -32.6 ps
+of earliest clock-to-output (``scan_out[9]``) at SS, and +32.0 ps of setup and +18.7 ps of hold
+at TT, +25.5 and +15.0 ps at FF. ``make models-compare-bad`` shows the comparison failing on
+models with one arc changed or left out.
 
 For hold inside the block with the SoC's clock tree, flat timing with the netlist and its
 parasitics is the reference, because the block's sign-off leaves 6.3 ps of hold at FF.

@@ -22,6 +22,7 @@ r10   d276cf5    ECO on r08, flow only     +19.2  0      -1.9    0         0    
 r11   2fe97cb    ECO pass on r09, 909 ps   +10.4  0      +6.3    0         0      7,368
 r12   164a558    both revisions, sign-off  +21.7  0      +6.3    0         0      7,368
 r13   d832c9e    release 1.0, both revs.   +21.7  0      +6.3    0         0      7,368
+r14   81bed6d    release 1.1, both revs.   +21.7  0      +6.3    0         0      7,368
 ====  =========  ========================  =====  =====  ======  ========  =====  ==============
 
 r02's hold figure is with ideal clocks, before the tree; the tree stage repairs it. r03's DRC
@@ -46,3 +47,5 @@ r12 and r13 are each one ``make signoff`` from a clean clone, which builds the b
 revision on its routed database. Their figures are the base's; the revision's setup at 909 ps is
 +10.4 ps in both, with the same hold and cell area (r13 record). r13 also ran ``make views`` and
 is release 1.0. ``layout.png`` is r09's final layout, and r12 and r13 rebuilt the same netlist.
+r14 is release 1.1, the same procedure without the ECO stage and with the new views and their
+checks. Its netlists, DEFs and recorded figures equal r13's (r14 record).
