@@ -30,7 +30,8 @@ module vps_config (
 
   import vps_pkg::*;
 
-  localparam logic [31:0] ID_VALUE = 32'h5650_0001;
+  // 0x5650_0002: the scissor's upper bounds are exclusive (0x5650_0001 had them inclusive)
+  localparam logic [31:0] ID_VALUE = 32'h5650_0002;
   localparam logic [9:0] ID_WORD = 10'd0;
   localparam logic [9:0] CONTROL_WORD = 10'd1;
   localparam logic [9:0] STATUS_WORD = 10'd2;

@@ -29,6 +29,8 @@ module vps_seam_unit (
   coord_t source_y_hi;
   logic [TARGET_BITS-1:0] target_x_offset;
   logic [TARGET_BITS-1:0] target_y_offset;
+  logic [TARGET_BITS:0] x_end;
+  logic [TARGET_BITS:0] y_end;
 
   coord_t [2:0] x_starts;
   coord_t [2:0] x_lasts;
@@ -47,7 +49,7 @@ module vps_seam_unit (
   assign source_y_lo = clip.top ? y_starts[row] : box_y_lo;
   assign source_y_hi = clip.bottom ? y_lasts[row] : box_y_hi;
 
-  // target coordinates modulo 2^14
+  // target coordinates modulo 2^14; x_lo and y_lo inclusive, x_hi and y_hi exclusive
   assign target_x_offset = {x_offset[COORD_BITS-1], x_offset};
   assign target_y_offset = {y_offset[COORD_BITS-1], y_offset};
   vps_prefix_adder #(
@@ -58,13 +60,16 @@ module vps_seam_unit (
     .sum(scissor_x_lo)
   );
 
+  // the upper bounds are exclusive, one past the last owned target sample: a 1 below the least
+  // significant bit of both operands is the carry in
   vps_prefix_adder #(
-    .WIDTH(TARGET_BITS)
+    .WIDTH(TARGET_BITS + 1)
   ) x_hi_adder (
-    .first({1'b0, source_x_hi >> x_scale}),
-    .second(target_x_offset),
-    .sum(scissor_x_hi)
+    .first({1'b0, source_x_hi >> x_scale, 1'b1}),
+    .second({target_x_offset, 1'b1}),
+    .sum(x_end)
   );
+  assign scissor_x_hi = x_end[TARGET_BITS:1];
 
   vps_prefix_adder #(
     .WIDTH(TARGET_BITS)
@@ -75,12 +80,13 @@ module vps_seam_unit (
   );
 
   vps_prefix_adder #(
-    .WIDTH(TARGET_BITS)
+    .WIDTH(TARGET_BITS + 1)
   ) y_hi_adder (
-    .first({1'b0, source_y_hi >> y_scale}),
-    .second(target_y_offset),
-    .sum(scissor_y_hi)
+    .first({1'b0, source_y_hi >> y_scale, 1'b1}),
+    .second({target_y_offset, 1'b1}),
+    .sum(y_end)
   );
+  assign scissor_y_hi = y_end[TARGET_BITS:1];
 
   // ownership mask: left, right, top, bottom from bit 0 up
   assign mask = {y_sides[row], x_sides[column]};
