@@ -28,6 +28,30 @@ the same footprint, which took setup at 909 ps from -6.8 ps to +10.4 ps at the s
 cell was added, moved or resized otherwise, no wire changed, and hold is as in the base. The
 record of the pass is kept with the ECO scripts and in the run records.
 
+Changes for the SoC in release 1.2
+==================================
+
+Release 1.2 makes the upper bounds of the copy's scissor exclusive. x_hi and y_hi are one past
+the last target sample of the copy, and x_lo and y_lo are unchanged. The scissor test of each
+rasterizer therefore becomes half-open on the upper bounds and takes the samples with
+x_lo <= x < x_hi and y_lo <= y < y_hi (Interface Specification, Copy format). A rasterizer that
+keeps the inclusive test draws one column and one row more than each copy owns.
+
+The driver reads the ID register to tell which convention a block follows, and sets up the
+rasterizers' test to match.
+
+=============  =============================================================
+ID             x_hi and y_hi
+=============  =============================================================
+0x5650_0002    exclusive, one past the last sample (release 1.2)
+0x5650_0001    inclusive, the last sample (releases 1.0 and 1.1)
+=============  =============================================================
+
+Ports, pins, timing arcs and the bit positions of the copy format are unchanged. The change is
+made by a functional ECO pass on the routed layout of release 1.1 (Viewport Splitter
+Specification, RTL freeze). The figures of the timing models and of the comparison of the pins
+follow from the release run, RUN-TBD.
+
 Clocks
 ======
 

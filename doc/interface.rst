@@ -122,8 +122,12 @@ rasterizer draws nothing for it.
 Copy format
 -----------
 
-Signed fields are two's complement. Scissor coordinates are target samples, and the scissor is
-inclusive on all four sides.
+Signed fields are two's complement. Scissor coordinates are target samples. The lower bounds
+x_lo and y_lo are the first column and row of the copy, and the upper bounds x_hi and y_hi are
+one past the last. The receiver's test is therefore half-open, and a plain copy covers exactly
+the samples (x, y) with x_lo <= x < x_hi and y_lo <= y < y_hi. A marker's scissor can be empty
+or wrapped, and nothing is drawn for a marker. The values are defined in the Viewport Splitter
+Specification, Box, clamping and scissor.
 
 ==========  ==================  ===========================================================
 bits        field               type
@@ -137,10 +141,10 @@ bits        field               type
 [166:148]   A2'                 signed 19
 [185:167]   B2'                 signed 19
 [221:186]   C2'                 signed 36
-[235:222]   scissor x_lo        unsigned 14
-[249:236]   scissor y_lo        unsigned 14
-[263:250]   scissor x_hi        unsigned 14
-[277:264]   scissor y_hi        unsigned 14
+[235:222]   scissor x_lo        unsigned 14, first column, inclusive
+[249:236]   scissor y_lo        unsigned 14, first row, inclusive
+[263:250]   scissor x_hi        unsigned 14, one past the last column, exclusive
+[277:264]   scissor y_hi        unsigned 14, one past the last row, exclusive
 [278]       mask, left          1 when the copy owns the region's left side
 [279]       mask, right         1 when the copy owns the right side
 [280]       mask, top           1 when the copy owns the top side
@@ -196,7 +200,7 @@ Register map
 ==========  ==========  =========  ===============  ===============
 offset      name        access     reset value      reset by
 ==========  ==========  =========  ===============  ===============
-0x000       ID          RO         0x5650_0001      constant
+0x000       ID          RO         0x5650_0002      constant
 0x004       CONTROL     WO         0x0000_0000      reads 0
 0x008       STATUS      RO, W1C    0x0000_0000      see fields
 0x010       SPLIT_X     RW         0x1800_0800      ``axi_aresetn``
@@ -209,6 +213,13 @@ offset      name        access     reset value      reset by
 OFFSET_n exists for n = 0 to 8, at offsets 0x020 to 0x040. SPLIT_X, SPLIT_Y, SCALE, PORT_MAP
 and OFFSET_n form the shadow set, which a commit copies into the active set. A core reset sets
 the active set to the same reset values.
+
+ID
+--
+
+ID reads 0x5650_0002, which tells software that the copy's scissor has exclusive upper bounds.
+Blocks of releases 1.0 and 1.1 read 0x5650_0001, and their x_hi and y_hi are the last column
+and row of the copy, inclusive.
 
 CONTROL
 -------

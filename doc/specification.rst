@@ -147,13 +147,34 @@ bottom  cy_hi > ye[r]
 
 The scissor limits in source samples are sx_lo = xs[c] when the left flag is set and cx_lo
 otherwise, and sx_hi = xe[c] when the right flag is set and cx_hi otherwise. The target
-scissor is x_lo = (sx_lo >> k) + o and x_hi = (sx_hi >> k) + o, both inclusive, with y alike,
-each taken modulo 2^14. Where the box crosses a region boundary, the aligned owned range makes
-the scissor end exactly at the boundary footprint. Elsewhere it ends at the footprint that
-holds the box edge. The inclusive scissor of a plain copy therefore holds exactly the target
-samples that the copy owns within the box, and the rasterizer may draw every one of them.
-Only marker copies can have x_hi < x_lo or a wrapped value, and a rasterizer draws nothing for
-a marker.
+scissor is
+
+* x_lo = ((sx_lo >> k) + o) mod 2^14
+* x_hi = ((sx_hi >> k) + o + 1) mod 2^14
+
+with y alike. The lower bounds are inclusive and the upper bounds exclusive, so x_hi and y_hi
+are one past the last target sample of the copy, and a rasterizer takes the samples with
+x_lo <= x < x_hi and y_lo <= y < y_hi. Where the box crosses a region boundary, the aligned
+owned range makes the scissor end exactly at the boundary footprint. Elsewhere it ends at the
+footprint that holds the box edge. The half-open scissor of a plain copy therefore holds
+exactly the target samples that the copy owns within the box, and the rasterizer may draw every
+one of them. A plain copy has x_lo < x_hi and y_lo < y_hi, and its values never wrap (Region
+copy).
+
+An end-of-draw marker copy carries the same formula, applied to its record's clamped box and to
+its region's clip flags and owned ranges. Its scissor can be empty (x_hi <= x_lo or
+y_hi <= y_lo). With a negative offset an upper bound can also wrap, to a value from 12289 to
+16383, above that of every plain copy. When the box is invalid, a marker's scissor can even hold
+samples. A rasterizer draws nothing for a marker, whatever its scissor holds.
+
+A marker carries x_hi = x_lo exactly when (sx_hi >> k) + 1 = sx_lo >> k, which is the case in
+which the inclusive x_hi of release 1.1 was x_lo - 1. Both sides of that equation lie in 0 to
+8192, so they are equal modulo 2^14 only when they are equal. Every column boundary is a
+multiple of 2^k for both of its columns (rule ALIGN), so for a valid box this happens when the
+box lies left of the column and ends in the last footprint of 2^k samples before xs[c], or lies
+right of it and starts in the first footprint after xe[c]. For example, with the reset set, an
+end-of-draw primitive whose box spans x 0 to 2047 touches column 0 only, and the markers of
+regions 1, 4 and 7 carry x_lo = x_hi = 2048. Rows are alike with y_lo and y_hi.
 
 Formats
 =======
@@ -223,8 +244,15 @@ field              type         width proof
 Ae', Be'           signed 19    A << k with k <= 2 lies in -2^18 to 2^18 - 4
 Ce'                signed 36    abs(A * o) <= 2^16 * 2^12 = 2^28, shifted at most 2^30, so
                                 abs(C') <= 2^34 + 2 * 2^30 < 2^35
-scissor, 4 values  unsigned 14  (x >> k) + o lies in -4096 to 12286, owned samples are never
-                                negative (rule NEGATIVE), and 12286 < 2^14
+scissor, 4 values  unsigned 14  for source x in 0 to 8191 and o in -4096 to 4095, (x >> k) + o
+                                lies in -4096 to 12286. For an owned x it is never negative
+                                (rule NEGATIVE). Its top, 12286, is the last target sample of
+                                source 8191 in column 2 (or row 2) at scale 1 with offset 4095,
+                                because columns 0 and 1 end at or before X1, which is at most
+                                8190 (rule ORDER). A plain copy's x_lo therefore lies in 0 to
+                                12286 and its x_hi, one past its last owned sample, in 1 to
+                                12287, so neither wraps and 12287 < 2^14. Marker values are
+                                taken modulo 2^14.
 ownership mask     4            one bit per side
 region index       4            n = 0 to 8
 primitive ID       32           from the record
@@ -390,7 +418,7 @@ summarized below and defined in full in the Interface Specification, Register ma
 =============  =========  ==================================================================
 offset         name       content
 =============  =========  ==================================================================
-0x000          ID         block identifier
+0x000          ID         block identifier and scissor convention
 0x004          CONTROL    commit request
 0x008          STATUS     commit busy and error, error cause, credit overflows
 0x010          SPLIT_X    X0 and X1
@@ -688,6 +716,16 @@ skew report of run r06, whose crossing registers lay all over the die, led to on
 in which the commit copies the shadow set into a core-domain active set in the configuration
 unit and the units load their local copies from it one core cycle later (commit be7c9ad). The
 outline below was fixed at freeze, and the change added 311 registers inside it.
+
+A change of the specification led to a second change after freeze, in release 1.2. The
+rasterizers test the copy's scissor half-open, so its upper bounds x_hi and y_hi became
+exclusive (Box, clamping and scissor). The ID register reads 0x5650_0002 in place of
+0x5650_0001, so that software can tell which convention a block follows. Two modules changed in
+commit COMMIT-TBD: ``vps_seam_unit``, whose x_hi and y_hi adders take a carry in, and
+``vps_config``, which holds the ID value. No other RTL changed. The change is made by a
+functional ECO pass, a script on the routed database of release 1.1 kept with the ECO scripts,
+and not by a new implementation (run RUN-TBD). Release 1.1's versions of the two modules stay
+in ``rtl/release_1_1`` for the build of the base layout that the pass starts from.
 
 Verification
 ============
