@@ -4,6 +4,9 @@ ECO_BUILD = build/vps-eco
 THREADS = 8
 LANES = 2
 RTL_LIST = flow/rtl.f
+# the base layout is release 1.1's, built from its RTL; the functional pass brings it to RTL_LIST
+LAYOUT_RTL_LIST = flow/rtl_1_1.f
+REF_BUILD = build/vps-reference
 FUNC_SDC = constraints/vps_func.sdc
 SHIFT_SDC = constraints/vps_shift.sdc
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -25,6 +28,7 @@ export ADDER_MAP CARRY_MAP ABC_SLVT UTILIZATION REPAIR_MARGIN PLACE_DENSITY
 export TMPDIR = /tmp
 
 RTL_FILES := $(shell grep -v '^\#' $(RTL_LIST))
+LAYOUT_RTL_FILES := $(shell grep -v '^\#' $(LAYOUT_RTL_LIST))
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 .PHONY: synth floorplan place cts grt route final check-floorplan check-floorplan-bad check-floorplan-crossing-bad check-floorplan-wire-bad test-flow-checks clean
@@ -40,7 +44,16 @@ final: $(BUILD)/6_final.odb
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sum
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/1_synth.time \
-	  yosys -c flow/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1 || (tail -n 20 $(BUILD)/logs/1_synth.log; exit 1)
+	  env RTL_LIST=$(LAYOUT_RTL_LIST) yosys -c flow/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1 || (tail -n 20 $(BUILD)/logs/1_synth.log; exit 1)
+
+# the changed RTL synthesized by the same script: the functional pass's target and the reference of
+# both revisions' equivalence check
+.PHONY: reference
+reference: $(REF_BUILD)/1_synth.v
+$(REF_BUILD)/1_synth.v: $(REF_BUILD)/stamps/synth.sum
+	mkdir -p $(REF_BUILD)/logs $(REF_BUILD)/reports
+	/usr/bin/time -f '%e s wall, %M kB peak' -o $(REF_BUILD)/logs/1_synth.time \
+	  env BUILD=$(REF_BUILD) RTL_LIST=$(RTL_LIST) yosys -c flow/synth.tcl > $(REF_BUILD)/logs/1_synth.log 2>&1 || (tail -n 20 $(REF_BUILD)/logs/1_synth.log; exit 1)
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/stamps/floorplan.sum
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/2_floorplan.time \
@@ -65,9 +78,35 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/stamps/route.sum
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_route.time \
 	  $(OPENROAD) flow/route.tcl > $(BUILD)/logs/5_route.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_route.log; exit 1)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_route.odb $(BUILD)/stamps/final.sum
+# the functional pass: the changed RTL's logic patched into the routed base (eco/README.rst)
+FUNCTIONAL_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+.PHONY: functional
+functional: $(BUILD)/5_3_functional.odb
+$(BUILD)/5_3_functional.odb: $(BUILD)/5_route.odb $(REF_BUILD)/1_synth.v $(BUILD)/stamps/functional.sum
+	mkdir -p $(BUILD)/eco
+	env ECO_START=$(BUILD)/5_route.odb START_NETLIST=$(BUILD)/eco/5_route.v \
+	  $(OPENROAD) eco/start_netlist.tcl > $(BUILD)/logs/5_3_start_netlist.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_3_start_netlist.log; exit 1)
+	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_3_functional_patch.time \
+	  $(PYTHON_EXE) eco/functional_patch.py --liberty $(FUNCTIONAL_LIBS) --start $(BUILD)/eco/5_route.v \
+	  --reference $(REF_BUILD)/1_synth.v --hold scan_enable=0 --inserted 'scan_out*' \
+	  --patch $(BUILD)/eco/functional.patch --report $(BUILD)/reports/5_3_functional_patch.txt
+	env ECO_START=$(BUILD)/5_route.odb FUNCTIONAL_PATCH=$(BUILD)/eco/functional.patch FUNCTIONAL_DB=$(BUILD)/5_3_functional.odb \
+	  /usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_3_functional_place.time \
+	  $(OPENROAD) eco/functional.tcl > $(BUILD)/logs/5_3_functional_place.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_3_functional_place.log; exit 1)
+	env ROUTE_DEF_IN=$(BUILD)/eco/5_3_placed.def ROUTE_TOUCHED=$(BUILD)/eco/touched_nets.txt ROUTE_DB_OUT=$(BUILD)/eco/5_3_routed.odb \
+	  ROUTE_REPORTS=$(BUILD)/reports /usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_3_functional_route.time \
+	  openroad -python -no_init -no_splash -exit -threads $(THREADS) eco/route_touched.py > $(BUILD)/logs/5_3_functional_route.log 2>&1 \
+	  || (tail -n 20 $(BUILD)/logs/5_3_functional_route.log; exit 1)
+	env ECO_START=$(BUILD)/5_route.odb FUNCTIONAL_PATCH=$(BUILD)/eco/functional.patch FUNCTIONAL_DB=$(BUILD)/5_3_functional.odb \
+	  /usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_3_functional_finish.time \
+	  $(OPENROAD) eco/functional_finish.tcl > $(BUILD)/logs/5_3_functional_finish.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_3_functional_finish.log; exit 1)
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/5_3_functional.def $(BUILD)/reports/5_3_functional.png func_
+
+$(BUILD)/6_final.odb: $(BUILD)/5_3_functional.odb $(BUILD)/stamps/final.sum
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/6_final.time \
-	  $(OPENROAD) flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1 || (tail -n 20 $(BUILD)/logs/6_final.log; exit 1)
+	  env FINAL_FROM=$(BUILD)/5_3_functional.odb $(OPENROAD) flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1 || (tail -n 20 $(BUILD)/logs/6_final.log; exit 1)
 	$(PYTHON_EXE) flow/stream.py $(BUILD)/6_final.def $(BUILD)/6_final.gds > $(BUILD)/logs/6_stream.log 2>&1 || (tail -n 20 $(BUILD)/logs/6_stream.log; exit 1)
 	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/6_final.def $(BUILD)/reports/6_final.png
 
@@ -150,7 +189,12 @@ ECO_DB = $(ECO_BUILD)/6_final.odb
 check-eco-unchanged:
 	START_DB=$(START_DB) ECO_DB=$(ECO_DB) $(OPENROAD) scripts/eco_unchanged.tcl
 
-own-checks: check-four-state check-scan-shift check-vt-share check-clock-skew check-floorplan-final
+own-checks: check-four-state check-scan-shift check-vt-share check-clock-skew check-floorplan-final check-functional-unchanged
+
+# macros and the grid below M8 of the patched base against release 1.1's routed base
+.PHONY: check-functional-unchanged
+check-functional-unchanged:
+	$(MAKE) check-eco-unchanged START_DB=$(BUILD)/5_route.odb ECO_DB=$(BUILD)/6_final.odb
 
 # the same scripts on the revision's layout, and its macros and grid against the base
 .PHONY: own-checks-eco
@@ -292,7 +336,14 @@ models-compare-bad:
 SETTINGS = $(DESIGN) $(LANES) $(CLOCK_PERIOD_PS) $(ADDER_MAP) $(CARRY_MAP) $(ABC_SLVT) $(UTILIZATION) $(REPAIR_MARGIN) $(PLACE_DENSITY)
 content_sum = mkdir -p $(@D); { echo '$(SETTINGS)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
-$(BUILD)/stamps/synth.sum: $(RTL_FILES) $(RTL_LIST) flow/synth.tcl FORCE
+$(BUILD)/stamps/synth.sum: $(LAYOUT_RTL_FILES) $(LAYOUT_RTL_LIST) flow/synth.tcl FORCE
+	@$(content_sum)
+
+$(REF_BUILD)/stamps/synth.sum: $(RTL_FILES) $(RTL_LIST) flow/synth.tcl FORCE
+	@$(content_sum)
+
+$(BUILD)/stamps/functional.sum: eco/start_netlist.tcl eco/functional_patch.py eco/functional.tcl eco/functional_common.tcl \
+  eco/route_touched.py eco/functional_finish.tcl flow/layout_image.py $(STAGE_SCRIPTS) FORCE
 	@$(content_sum)
 
 $(BUILD)/stamps/floorplan.sum: $(FUNC_SDC) flow/floorplan.tcl flow/setup.tcl flow/settings.tcl flow/scan_swap.tcl FORCE

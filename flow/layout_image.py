@@ -5,6 +5,8 @@ import klayout.db as db
 import klayout.lay as lay
 
 def_file, image_file = sys.argv[1], sys.argv[2]
+# optional: the instances whose names start with this prefix are drawn in a colour of their own
+highlight = sys.argv[3] if len(sys.argv) > 3 else None
 platform = os.environ["PLATFORM_DIR"]
 
 options = db.LoadLayoutOptions()
@@ -18,6 +20,7 @@ config.lef_files = [
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE (100/0)"
 config.produce_placement_blockages = True
+config.instance_property_name = 1
 config.macro_resolution_mode = 1
 config.placement_blockage_layer = "PLACEMENT_BLK (31/0)"
 placed = db.Layout()
@@ -34,7 +37,9 @@ layers = {
     "tap": picture.layer(3, 0),
     "macro": picture.layer(4, 0),
     "keepout": picture.layer(5, 0),
+    "highlight": picture.layer(6, 0),
 }
+highlighted = 0
 canvas.shapes(layers["die"]).insert(top.bbox())
 for instance in top.each_inst():
     name = instance.cell.name
@@ -46,6 +51,9 @@ for instance in top.each_inst():
         continue
     elif "_ASAP7_75t_" in name:
         kind = "cell"
+        if highlight is not None and str(instance.property(1)).startswith(highlight):
+            kind = "highlight"
+            highlighted += 1
     else:
         continue
     canvas.shapes(layers[kind]).insert(instance.bbox())
@@ -59,7 +67,10 @@ styles = {
     3: (0x9a9a9a, 0x9a9a9a, 0),
     4: (0x404040, 0xc8c8c8, 0),
     5: (0xd02020, 0xf0b0b0, 0),
+    6: (0xff8000, 0xff8000, 0),
 }
+if highlight is not None and highlighted == 0:
+    sys.exit(f"layout_image: no instance named {highlight}* in {def_file}")
 scratch = image_file + ".gds"
 picture.write(scratch)
 view = lay.LayoutView()

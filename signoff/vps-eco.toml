@@ -6,14 +6,17 @@ related_clocks = [["axi_aclk", "core_clk"]]
 
 [vars]
 build = "build/vps"
+# the changed RTL synthesized by the layout's own script (make reference)
+reference = "build/vps-reference"
 eco_build = "build/vps-eco"
 
 [files]
-synth = "$build/1_synth.v"
+synth = "$reference/1_synth.v"
 odb = "$eco_build/6_final.odb"
 gds = "$eco_build/6_final.gds"
 
-# the 1,100 MHz revision: timing eco passes on the base's routed database
+# the 1,100 MHz revision: timing eco passes on the patched base's final database, which the functional
+# pass made from release 1.1's routed base
 [frozen]
 start = "$build/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
@@ -23,15 +26,16 @@ layers = ["M8", "M9"]
 figure = "period_ns"
 max = 0.909
 
-# change budget against the base's record (run r09): 51,182 standard cells, 7,367.7114 um2 of cell area
+# change budget against the patched base's record (release 1.2): 51,249 standard cells, 7,371.6917 um2
+# of cell area
 [[goal]]
 figure = "eco_touched_pct"
-value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 51182"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 51249"
 max = 5.0
 
 [[goal]]
 figure = "eco_area_added_pct"
-value = "100.0 * (cell_area_um2 - 7367.7114) / 7367.7114"
+value = "100.0 * (cell_area_um2 - 7371.6917) / 7371.6917"
 max = 2.0
 
 [[mode]]

@@ -1,0 +1,148 @@
+"""Routes the functional pass's touched nets alone, every other net held as it was routed.
+
+usage: openroad -python -exit eco/route_touched.py   (environment: ROUTE_DEF_IN, ROUTE_TOUCHED,
+ROUTE_DB_OUT, ROUTE_REPORTS, and the flow's own variables)
+
+The detailed router checks and may move every net that it routes, and in this kit's version its
+incremental mode stops at a pin without an access point on an unchanged flip-flop (DRT-1231, seen in
+runs r04 and r05). So the patched placement is read from its DEF, every net outside the patch
+becomes special with its routed shapes as special wires, which the routers take as fixed, and only
+the touched nets are routed globally and in detail. The held nets then become ordinary again, with
+their wires as they were, and the special copies go.
+"""
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+
+def fail(message):
+    print(f"route_touched: FAIL {message}")
+    sys.exit(1)
+
+
+tech = Tech()
+design = Design(tech)
+design.evalTclString("source flow/setup.tcl")
+design.evalTclString(f"read_def {os.environ['ROUTE_DEF_IN']}")
+block = design.getBlock()
+reports = os.environ["ROUTE_REPORTS"]
+
+with open(os.environ["ROUTE_TOUCHED"]) as handle:
+    touched = {line.rstrip("\n") for line in handle if line.strip()}
+for name in touched:
+    if block.findNet(name) is None:
+        fail(f"touched net {name} is not in the patched DEF")
+
+# a held wire on M1 to M3 over a new cell would stand between the cell's pins and the router, so such
+# nets are routed again too
+prefix = os.environ.get("ROUTE_NEW_PREFIX", "func_")
+margin = int(0.1 * block.getDefUnits())
+new_boxes = []
+for inst in block.getInsts():
+    if inst.getName().startswith(prefix):
+        box = inst.getBBox()
+        new_boxes.append((box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin))
+if not new_boxes:
+    fail(f"no cell named {prefix}* in the patched DEF")
+low_layers = {"M1", "M2", "M3", "V1", "V2"}
+
+
+def wire_shapes(wire):
+    path_itr = odb.dbWirePathItr()
+    path_itr.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while path_itr.getNextPath(path):
+        while path_itr.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() if shape.getTechVia() is not None else shape.getVia()
+                layer = via.getBottomLayer().getName()
+                yield ("via", via, path_shape.point.x(), path_shape.point.y(), layer,
+                       (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+            else:
+                yield ("wire", shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.getTechLayer().getName(),
+                       (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+
+
+def over_new_cell(items):
+    for item in items:
+        if item[4] not in low_layers:
+            continue
+        x1, y1, x2, y2 = item[5]
+        for bx1, by1, bx2, by2 in new_boxes:
+            if x1 < bx2 and x2 > bx1 and y1 < by2 and y2 > by1:
+                return True
+    return False
+
+
+held = []
+cleared = []
+shapes = 0
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
+        continue
+    if net.getName() in touched:
+        if net.getWire() is not None:
+            fail(f"touched net {net.getName()} still has its old wire")
+        continue
+    wire = net.getWire()
+    if wire is None:
+        continue
+    items = list(wire_shapes(wire))
+    if net.getSigType() != "CLOCK" and over_new_cell(items):
+        odb.dbWire_destroy(wire)
+        cleared.append(net.getName())
+        continue
+    swire = odb.dbSWire_create(net, "ROUTED")
+    for item in items:
+        if item[0] == "via":
+            odb.dbSBox_create(swire, item[1], item[2], item[3], "NONE")
+        else:
+            x1, y1, x2, y2 = item[5]
+            odb.dbSBox_create(swire, item[1], x1, y1, x2, y2, "NONE")
+        shapes += 1
+    net.setSpecial()
+    for iterm in net.getITerms():
+        iterm.setSpecial()
+    held.append(net)
+touched |= set(cleared)
+print(f"route_touched: {len(held)} nets held as special wiring ({shapes} shapes), {len(touched)} nets to route, "
+      f"{len(cleared)} of them because their M1 to M3 wiring crosses a new cell")
+with open(f"{reports}/5_3_functional_cleared.txt", "w") as out:
+    out.write("\n".join(sorted(cleared)) + "\n")
+
+design.evalTclString("set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]")
+design.evalTclString("set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment")
+design.evalTclString(f"global_route -congestion_report_file {reports}/5_3_functional_congestion.rpt -verbose")
+drc_report = f"{reports}/5_3_functional_drc.rpt"
+design.evalTclString(f"detailed_route -output_drc {drc_report} -verbose 1")
+
+# the held nets as they were
+for net in held:
+    for swire in list(net.getSWires()):
+        odb.dbSWire_destroy(swire)
+    net.clearSpecial()
+    for iterm in net.getITerms():
+        iterm.clearSpecial()
+
+unrouted = [name for name in sorted(touched) if block.findNet(name).getWire() is None
+            and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
+violations = 0
+if os.path.exists(drc_report):
+    with open(drc_report) as handle:
+        violations = len(re.findall(r"^\s*violation type:", handle.read(), re.M))
+else:
+    fail(f"the router wrote no report {drc_report}")
+print(f"route_touched: {violations} router violations, {len(unrouted)} touched nets without a wire")
+if unrouted:
+    fail("unrouted: " + " ".join(unrouted[:10]))
+design.evalTclString(f"write_db {os.environ['ROUTE_DB_OUT']}")
+with open(f"{reports}/5_3_functional_route.txt", "w") as out:
+    out.write(f"nets held {len(held)}, shapes {shapes}\nnets routed {len(touched)}, of them crossing a new cell "
+              f"{len(cleared)}\nrouter violations {violations}\n")
+if violations:
+    fail(f"{violations} router violations")
