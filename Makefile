@@ -126,7 +126,7 @@ clean:
 
 # project's own sign-off scripts on the final layout
 SIGNOFF_DB = $(BUILD)/6_final.odb
-.PHONY: ci signoff own-checks report-port-registers test-own-checks check-scan-shift check-four-state check-vt-share check-clock-skew check-floorplan-final check-eco-unchanged bench-lanes1 bench-probe test-bench
+.PHONY: ci signoff own-checks report-port-registers test-own-checks check-scan-shift check-four-state check-vt-share check-clock-skew check-floorplan-final check-eco-unchanged bench-lanes1 bench-probe test-bench bench-release-1-1
 
 check-scan-shift:
 	scripts/scan_shift.sh $(SIGNOFF_DB)
@@ -182,6 +182,13 @@ bench-probe:
 # the bench's directed rounds and the register checks must fail on faulty copies of the rtl
 test-bench:
 	tests/bench_bad.sh
+
+# release 1.1's netlist has inclusive scissor upper bounds, so the bench's ownership run must fail
+# on it at the scissor; the same run on the current rtl is the control
+NETLIST ?= $(BUILD)/eco/5_route.v
+bench-release-1-1:
+	scripts/bench_release_1_1.sh $(NETLIST)
+	scripts/bench_release_1_1.sh --rtl --expect pass $(RTL_LIST)
 
 # the test command: function checks, the flow through placement with its checks, early sign-off
 ci:
