@@ -22,7 +22,7 @@ if [ ! -s "$source" ]; then
   echo "bench_release_1_1: FAIL no $mode file $source"
   exit 1
 fi
-name=$mode.$(basename "$source" | tr -c 'A-Za-z0-9_\n' _)
+name=$mode.$(echo "$source" | tr -c 'A-Za-z0-9_\n' _)
 work=${BENCH_RELEASE_WORK:-${BUILD:-build/vps}/bench_release_1_1}/$name
 mkdir -p "$work"
 rm -rf "$work/obj" "$work/run.log" "$work/cells"
