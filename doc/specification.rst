@@ -710,6 +710,18 @@ prediction, the commit request and acknowledge against the commit procedure, and
 the active set and the local copies, its edge and its contents. ``make test-bench`` shows each
 directed round and each register check failing on a copy of the RTL with one fault.
 
+The ownership run opens with the seam rounds for the scissor's exclusive upper bounds. For each
+of the nine pairs of scales on the two sides of each split line, boxes end on the last sample of
+the lower side (b - 1) or on the first sample of the upper side (b), coming from below and from
+above, and one box holds exactly the two footprints that meet at b. The lower copy's x_hi (y_hi
+for a horizontal line) and the upper copy's x_lo (y_lo) must both map back to source sample b,
+and a side that the box reaches only within the footprint at b must be one target sample wide.
+Each box is sent in two rows (two columns for a horizontal line) whose regions sit on opposite
+ports. The next round puts column 2 and row 2 at scale 1 with offset 4095 and a box on sample
+8191. That gives x_hi = y_hi = 8191 + 4095 + 1 = 12287, the largest target coordinate, which
+still fits the 14-bit field (at most 16383). Region 8 is on port 0 and then on port 1. ID is read
+after these rounds and must return 0x5650_0002.
+
 ==========================================  ==========================================================
 case                                        how it is checked
 ==========================================  ==========================================================
@@ -739,6 +751,33 @@ acknowledge held without ``request_open``   Changes the acknowledge only between
                                             AXI reset, where the closed AXI ports and the masked
                                             request hide it from every output. The probe catches
                                             it, the port-level bench can't.
+box edge on a split line                    ``ownership``: the seam rounds, nine sets of 40 boxes, one
+                                            check for each line of each set. The sample sweep also
+                                            checks that each source sample of every box has one
+                                            owner.
+largest target coordinate                   ``ownership``: x_hi = y_hi = 12287 in every copy of
+                                            region 8, x_hi = 12287 in column 2 and y_hi = 12287 in
+                                            row 2, on both ports.
+copy one target sample wide                 ``ownership``: x_hi = x_lo + 1 or y_hi = y_lo + 1 at
+                                            each scale on each port, counted over the seam rounds.
+seam copies through both lanes              The probe counts the seam copies out of each lane and
+                                            sums their primitive IDs. Both must equal those of the
+                                            lane's own port.
+release 1.1 (inclusive upper bounds, ID     ``make bench-release-1-1`` runs ``ownership`` on a gate
+0x5650_0001)                                netlist with the kit's cell models and behavioural flops
+                                            and clock gates. It must fail, first on a copy whose
+                                            scissor upper bounds alone differ. On release 1.1's final
+                                            netlist and on its RTL (``flow/rtl_1_1.f``) the first
+                                            failure is region 0's first copy, with x_hi and y_hi one
+                                            lower. The same run passes on the current RTL.
+y_hi without the +1                         ``make test-bench``: the carry into the y_hi adder is
+                                            cleared, which gives release 1.1's y_hi, and
+                                            ``ownership`` fails on the first copy in y_hi alone.
+ID of release 1.1                           ``make test-bench``: ID_VALUE 0x5650_0001, and
+                                            ``ownership`` fails at the ID read after the seam rounds.
+lanes swapped between the ports             ``make test-bench``: each port's copies go through the
+                                            other lane. The ports can't show it, and the probe's lane
+                                            check fails.
 ==========================================  ==========================================================
 
 Gaps that remain:
@@ -751,6 +790,16 @@ Gaps that remain:
 * The credit at a pick is placed once per port, on one primitive without contention.
 * The probe's prediction of the load edge uses the bench's own formula for the empty pipeline,
   so a fault in that formula would reach both the port and the register checks.
+* Only the probe, outside sign-off, sees that the seam copies leave both lanes. With one lane,
+  ``make bench-lanes1`` runs only the workload, and the seam rounds run with the shared lane
+  only when it is called with ``BENCH_LANES1_TEST=ownership``, which is not in CI.
+* ``make bench-release-1-1`` needs release 1.1's netlist, which CI does not build, and models
+  the flops and clock gates behaviourally, without delay.
+* The seam rounds draw their offsets from one seed. The largest coordinate is placed only with
+  scale 1 and offset 4095. The wrap modulo 2^14 that a marker copy's upper bound can reach is
+  checked only against the model.
+* The sample sweep leaves out the two large boxes of the largest-coordinate round, which only the
+  scoreboard checks.
 
 Size
 ====
