@@ -82,8 +82,16 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/stamps/route.sum
 FUNCTIONAL_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+# the patch's cone is mapped again for delay alone, with the cells that synthesis may use
+FUNCTIONAL_REMAP_PS = 150
+FUNCTIONAL_REMAP_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+FUNCTIONAL_REMAP_DONT_USE = '*x1p*_ASAP7*' '*xp*_ASAP7*' 'SDF*' 'ICG*' 'DFF*' 'ASYNC*' 'DHL*' 'DLL*' 'TIE*' '*_R'
+# the paths that the patch slowed are repaired by threshold swaps to within 1 ps of release 1.1's
+# worst setup slack at the slow corner (+21.7 ps)
+FUNCTIONAL_SETUP_TARGET_PS = 21.0
 .PHONY: functional
-functional: $(BUILD)/5_3_functional.odb
+functional: $(BUILD)/5_4_setup_vt.odb
 $(BUILD)/5_3_functional.odb: $(BUILD)/5_route.odb $(REF_BUILD)/1_synth.v $(BUILD)/stamps/functional.sum
 	mkdir -p $(BUILD)/eco
 	env ECO_START=$(BUILD)/5_route.odb START_NETLIST=$(BUILD)/eco/5_route.v \
@@ -91,11 +99,13 @@ $(BUILD)/5_3_functional.odb: $(BUILD)/5_route.odb $(REF_BUILD)/1_synth.v $(BUILD
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_3_functional_patch.time \
 	  $(PYTHON_EXE) eco/functional_patch.py --liberty $(FUNCTIONAL_LIBS) --start $(BUILD)/eco/5_route.v \
 	  --reference $(REF_BUILD)/1_synth.v --hold scan_enable=0 --inserted 'scan_out*' \
-	  --patch $(BUILD)/eco/functional.patch --report $(BUILD)/reports/5_3_functional_patch.txt
+	  --remap-delay $(FUNCTIONAL_REMAP_PS) --remap-liberty $(FUNCTIONAL_REMAP_LIBS) --remap-dont-use $(FUNCTIONAL_REMAP_DONT_USE) \
+	  --work $(BUILD)/eco --patch $(BUILD)/eco/functional.patch --report $(BUILD)/reports/5_3_functional_patch.txt \
+	  > $(BUILD)/logs/5_3_functional_patch.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_3_functional_patch.log; exit 1)
 	env ECO_START=$(BUILD)/5_route.odb FUNCTIONAL_PATCH=$(BUILD)/eco/functional.patch FUNCTIONAL_DB=$(BUILD)/5_3_functional.odb \
 	  /usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_3_functional_place.time \
 	  $(OPENROAD) eco/functional.tcl > $(BUILD)/logs/5_3_functional_place.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_3_functional_place.log; exit 1)
-	env ROUTE_DEF_IN=$(BUILD)/eco/5_3_placed.def ROUTE_TOUCHED=$(BUILD)/eco/touched_nets.txt ROUTE_DB_OUT=$(BUILD)/eco/5_3_routed.odb \
+	env ROUTE_DEF_IN=$(BUILD)/eco/5_3_placed.def ROUTE_TOUCHED=$(BUILD)/eco/touched_nets.txt ROUTE_DEF_OUT=$(BUILD)/eco/5_3_routed.def \
 	  ROUTE_REPORTS=$(BUILD)/reports /usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_3_functional_route.time \
 	  openroad -python -no_init -no_splash -exit -threads $(THREADS) eco/route_touched.py > $(BUILD)/logs/5_3_functional_route.log 2>&1 \
 	  || (tail -n 20 $(BUILD)/logs/5_3_functional_route.log; exit 1)
@@ -104,9 +114,14 @@ $(BUILD)/5_3_functional.odb: $(BUILD)/5_route.odb $(REF_BUILD)/1_synth.v $(BUILD
 	  $(OPENROAD) eco/functional_finish.tcl > $(BUILD)/logs/5_3_functional_finish.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_3_functional_finish.log; exit 1)
 	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/5_3_functional.def $(BUILD)/reports/5_3_functional.png func_
 
-$(BUILD)/6_final.odb: $(BUILD)/5_3_functional.odb $(BUILD)/stamps/final.sum
+$(BUILD)/5_4_setup_vt.odb: $(BUILD)/5_3_functional.odb $(BUILD)/stamps/functional_setup_vt.sum
+	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_4_setup_vt.time \
+	  env ECO_START=$(BUILD)/5_3_functional.odb ECO_BUILD=$(BUILD) ECO_STAGE=5_4_setup_vt SETUP_TARGET_PS=$(FUNCTIONAL_SETUP_TARGET_PS) \
+	  $(OPENROAD) eco/setup_vt.tcl > $(BUILD)/logs/5_4_setup_vt.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_4_setup_vt.log; exit 1)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_4_setup_vt.odb $(BUILD)/stamps/final.sum
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/6_final.time \
-	  env FINAL_FROM=$(BUILD)/5_3_functional.odb $(OPENROAD) flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1 || (tail -n 20 $(BUILD)/logs/6_final.log; exit 1)
+	  env FINAL_FROM=$(BUILD)/5_4_setup_vt.odb $(OPENROAD) flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1 || (tail -n 20 $(BUILD)/logs/6_final.log; exit 1)
 	$(PYTHON_EXE) flow/stream.py $(BUILD)/6_final.def $(BUILD)/6_final.gds > $(BUILD)/logs/6_stream.log 2>&1 || (tail -n 20 $(BUILD)/logs/6_stream.log; exit 1)
 	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/6_final.def $(BUILD)/reports/6_final.png
 
@@ -349,9 +364,12 @@ $(BUILD)/stamps/synth.sum: $(LAYOUT_RTL_FILES) $(LAYOUT_RTL_LIST) flow/synth.tcl
 $(REF_BUILD)/stamps/synth.sum: $(RTL_FILES) $(RTL_LIST) flow/synth.tcl FORCE
 	@$(content_sum)
 
+$(BUILD)/stamps/functional_setup_vt.sum: eco/setup_vt.tcl $(STAGE_SCRIPTS) FORCE
+	@mkdir -p $(@D); { echo '$(SETTINGS) $(FUNCTIONAL_SETUP_TARGET_PS)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
 $(BUILD)/stamps/functional.sum: eco/start_netlist.tcl eco/functional_patch.py eco/functional.tcl eco/functional_common.tcl \
   eco/route_touched.py eco/functional_finish.tcl flow/layout_image.py $(STAGE_SCRIPTS) FORCE
-	@$(content_sum)
+	@mkdir -p $(@D); { echo '$(SETTINGS) $(FUNCTIONAL_REMAP_PS) $(FUNCTIONAL_REMAP_DONT_USE)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 $(BUILD)/stamps/floorplan.sum: $(FUNC_SDC) flow/floorplan.tcl flow/setup.tcl flow/settings.tcl flow/scan_swap.tcl FORCE
 	@$(content_sum)

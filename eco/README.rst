@@ -1,17 +1,71 @@
-ECO passes of the 1,100 MHz revision
-====================================
+ECO passes
+==========
 
-The 1,100 MHz revision ``vps-eco`` is made from the base's routed database (``build/vps/6_final.odb``)
-by the passes below, in this order, each written as a stage database of ``build/vps-eco``.
-``make eco-revision`` runs them and writes the revision's final database, netlist, parasitics
-and GDS with the base's final stage. RTL, netlist logic, macros, pins, the power grid and the
-clock tree are frozen. ``signoff/vps-eco.toml`` compares the result with the base's database and
-holds it to the change budget of 5% of the base's 51,182 standard cells and 2% of its
-7,367.7 um2 of cell area. ``make check-eco-unchanged`` compares the macros and the grid below M8,
-which the frozen table does not name.
+Two kinds of pass change a routed database here, each a script with its own stage database:
 
-Pass 1, ``setup_vt``
---------------------
+- the base's functional pass of release 1.2, which brings release 1.1's routed base to the changed
+  RTL (exclusive scissor upper bounds, ID 0x5650_0002), and its threshold repair;
+- the 1,100 MHz revision's timing pass, which starts from the patched base.
+
+``make final`` runs the first after the base's detailed route, and ``make eco-revision`` the second.
+No pass synthesizes, places or routes the block anew.
+
+The functional pass
+-------------------
+
+Order: base routed database (``build/vps/5_route.odb``, release 1.1's RTL through the unchanged
+flow) → functional pass (``5_3_functional.odb``) → threshold repair (``5_4_setup_vt.odb``) → the
+base's final stage (``6_final.odb``, base 1.2) → the revision's pass on that final database.
+
+1. The reference. ``make reference`` synthesizes the changed RTL (``flow/rtl.f``) with the
+   layout's own script, flow/synth.tcl, into ``build/vps-reference/1_synth.v``. It is the target of
+   the patch and, in both sign-off configurations, ``files.synth``: the command's ``equiv`` proves
+   each patched netlist against it, and ``rtl`` proves it against the RTL. The base itself is
+   built from release 1.1's RTL: the two modules that change are kept as they were in
+   ``rtl/release_1_1`` and listed in ``flow/rtl_1_1.f``, which synthesizes byte-identical to release
+   1.1's netlist.
+2. Finding the cone (eco/functional_patch.py). The routed base's netlist (written from its
+   database by eco/start_netlist.tcl) and the reference are read as cells of the kit's Liberty.
+   Registers, clock gates, macros and input ports cut the logic and take the same random values in
+   both netlists, matched by name, with ``scan_enable`` held at 0; every net then has a signature
+   over 16,384 vectors. A compare point is an input of a register, clock gate or macro (clock and
+   scan pins aside) or an output port (scan outputs aside). The points whose signatures differ have
+   changed. The patch is the reference's fan-in cone of those points, traced back until a net whose
+   signature some net of the base also has, which is reused as it is, or its complement, which gets
+   an inverter. The signatures find the cone and prove nothing; the sign-off command's ``equiv``
+   does.
+3. Mapping the cone for the layout. The reference was mapped for the whole block's period with no
+   wires, and its cone carries ripple carry chains: copied as it was, the patch missed setup by up
+   to 256 ps on the placement's wire estimate. ABC maps the cone again on its own for delay (target
+   150 ps, the synthesis's cells and exclusions), which left 13.8 ps to find.
+4. Editing the database (eco/functional.tcl). The new cells and nets are created, each changed
+   register input moves to its new net, and every base cell that then drives nothing is removed,
+   back through the old cone. Each new cell starts at the mean position of the cells that share its
+   nets and is legalized with every other cell locked; fillers leave for the legalization and come
+   back, with their names and places, wherever no new cell lands. ``repair_timing`` then sizes the
+   new cells alone (every base cell is ``dont_touch``; buffering, pin swaps and cloning are off,
+   since they would rewire base cells).
+5. Routing the touched nets (eco/route_touched.py). In this kit's router, an incremental detailed
+   route stops at a pin without an access point on an unchanged flip-flop (DRT-1231, runs r04 and
+   r05). So the placed patch is read from its DEF, every net outside it becomes special, with its
+   routed shapes as special wires that the routers take as fixed, and only the touched nets are
+   routed: nets of new or removed cells, the changed inputs, the reused nets, and the nets whose
+   M1 to M3 wiring crosses a new cell. The held nets then become ordinary again with their wiring
+   as it was. eco/functional_finish.tcl fills the gaps with ``FUNC_FILLER_`` cells, reconnects the
+   supplies, checks and extracts.
+6. Threshold repair (eco/setup_vt.tcl with ``SETUP_TARGET_PS=21.0``). The endpoints that the patch
+   took below 21.0 ps of setup slack at the slow corner, 0.7 ps under release 1.1's worst, get LVT
+   cells of their paths swapped for SLVT twins of the same footprint, as in the revision's pass.
+
+``signoff/vps.toml`` holds the patched base to release 1.1's routed base in ``[frozen]``: ports,
+pins, pin order, outline, clock tree, M8 and M9, and the placement of every start cell, with the
+removed logic cells named under ``except``. Fillers are not start cells of that item.
+``make check-functional-unchanged`` compares the macros and the grid below M8.
+
+FIGURES-TBD
+
+The revision's pass, ``setup_vt``
+---------------------------------
 
 Timed at 909 ps on its own extracted parasitics, the base misses setup by up to 6.8 ps on 8
 endpoints, and 41 endpoints are within 10 ps. They are all one path class, the constant adders

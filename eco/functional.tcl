@@ -8,6 +8,8 @@ set patch_file $::env(FUNCTIONAL_PATCH)
 set out_db $::env(FUNCTIONAL_DB)
 set reports $build/reports
 file mkdir $reports
+# the names of the patch's cells, as eco/functional_patch.py gives them
+set prefix func_
 
 read_db $start_db
 set ::clock_tree_built 1
@@ -24,6 +26,9 @@ foreach corner {slow fast} {
   read_spef -corner $corner $start_spef
 }
 endpoint_report "start, routed base with its extraction" $reports/5_3_functional_before.rpt
+# the same with wires estimated from placement, to judge the patch before it is routed
+estimate_parasitics -placement
+endpoint_report "start, wires estimated from placement" $reports/5_3_functional_before_estimate.rpt
 
 # cells and placements as they were
 set before {}
@@ -218,10 +223,60 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement
+estimate_parasitics -placement
+endpoint_report "patched and legalized, wires estimated from placement" $reports/5_3_functional_placed_estimate.rpt
+
+# the paths through the patch are repaired by its own cells alone: every start cell is dont_touch, so
+# that only new cells are sized, swapped to a faster threshold or buffered. The margin is taken on
+# the placement's estimate, which read 7.6 ps optimistic against the routed base's extraction here.
+set functional_setup_margin 40.0
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells ${prefix}*]
+set_case_analysis 0 [get_ports scan_enable]
+repair_timing -setup -setup_margin $functional_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
+unset_case_analysis [get_ports scan_enable]
+unset_dont_touch [get_cells *]
+set repair_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] && ![dict exists $new_names $name]} {
+    # buffers of the repair join the patch under its prefix
+    incr repair_cells
+    $inst rename ${prefix}repair_$repair_cells
+    lappend added $inst
+    dict set new_names [$inst getName] 1
+  }
+}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      touch [$iterm getNet]
+    }
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+estimate_parasitics -placement
+endpoint_report "after the patch's repair, wires estimated from placement" $reports/5_3_functional_repaired_estimate.rpt
+puts "functional: the repair added $repair_cells cells"
 
 set moved 0
 set displacement 0.0
 foreach inst $added {
+  if {![dict exists $position [$inst getName]]} {
+    continue
+  }
   lassign [dict get $position [$inst getName]] x y
   lassign [center $inst] cx cy
   set displacement [expr {max($displacement, (abs($cx - $x) + abs($cy - $y)) / $dbu)}]

@@ -7,7 +7,8 @@ set patch_file $::env(FUNCTIONAL_PATCH)
 set out_db $::env(FUNCTIONAL_DB)
 set reports $build/reports
 
-read_db $build/eco/5_3_routed.odb
+# the placed patch with the touched nets routed, spliced by eco/route_touched.py
+read_def $build/eco/5_3_routed.def
 set ::clock_tree_built 1
 read_constraints
 source eco/functional_common.tcl

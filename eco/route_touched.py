@@ -1,14 +1,15 @@
 """Routes the functional pass's touched nets alone, every other net held as it was routed.
 
 usage: openroad -python -exit eco/route_touched.py   (environment: ROUTE_DEF_IN, ROUTE_TOUCHED,
-ROUTE_DB_OUT, ROUTE_REPORTS, and the flow's own variables)
+ROUTE_DEF_OUT, ROUTE_REPORTS, and the flow's own variables)
 
 The detailed router checks and may move every net that it routes, and in this kit's version its
 incremental mode stops at a pin without an access point on an unchanged flip-flop (DRT-1231, seen in
 runs r04 and r05). So the patched placement is read from its DEF, every net outside the patch
 becomes special with its routed shapes as special wires, which the routers take as fixed, and only
-the touched nets are routed globally and in detail. The held nets then become ordinary again, with
-their wires as they were, and the special copies go.
+the touched nets are routed globally and in detail. The session loses the held nets' ordinary
+wires, so the result is the placed DEF with the touched nets' entries, and the via definitions,
+taken from this session's DEF.
 """
 import os
 import re
@@ -121,26 +122,76 @@ design.evalTclString(f"global_route -congestion_report_file {reports}/5_3_functi
 drc_report = f"{reports}/5_3_functional_drc.rpt"
 design.evalTclString(f"detailed_route -output_drc {drc_report} -verbose 1")
 
-# the held nets as they were
-for net in held:
-    for swire in list(net.getSWires()):
-        odb.dbSWire_destroy(swire)
-    net.clearSpecial()
-    for iterm in net.getITerms():
-        iterm.clearSpecial()
+# The held nets lost their ordinary wires in this session, so the result is spliced: the placed
+# DEF keeps every held net's wiring, and the touched nets' entries (and the via definitions, which
+# the router may add to) come from this session's DEF.
+routed_def = os.environ["ROUTE_DEF_OUT"] + ".session"
+design.evalTclString(f"write_def {routed_def}")
 
-unrouted = [name for name in sorted(touched) if block.findNet(name).getWire() is None
-            and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
 violations = 0
 if os.path.exists(drc_report):
     with open(drc_report) as handle:
         violations = len(re.findall(r"^\s*violation type:", handle.read(), re.M))
 else:
     fail(f"the router wrote no report {drc_report}")
-print(f"route_touched: {violations} router violations, {len(unrouted)} touched nets without a wire")
+
+
+def sections(path):
+    """The DEF's lines, with the VIAS section and each NETS entry found."""
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    return lines
+
+
+def net_entries(lines):
+    start = next(i for i, line in enumerate(lines) if line.startswith("NETS "))
+    end = next(i for i, line in enumerate(lines) if line.startswith("END NETS"))
+    entries = {}
+    order = []
+    current = None
+    for index in range(start + 1, end):
+        line = lines[index]
+        if line.startswith("    - "):
+            current = line[6:].split(" ", 1)[0]
+            entries[current] = [line]
+            order.append(current)
+        elif current is not None:
+            entries[current].append(line)
+    return start, end, entries, order
+
+
+def section(lines, name):
+    start = next(i for i, line in enumerate(lines) if line.startswith(name + " "))
+    end = next(i for i, line in enumerate(lines) if line.startswith("END " + name))
+    return start, end
+
+
+placed = sections(os.environ["ROUTE_DEF_IN"])
+routed = sections(routed_def)
+p_start, p_end, p_entries, p_order = net_entries(placed)
+r_start, r_end, r_entries, r_order = net_entries(routed)
+# the held nets are special in this session, so its DEF lists them under SPECIALNETS; only the
+# touched nets are taken from its NETS section
+unrouted = []
+for name in touched:
+    if name not in r_entries:
+        fail(f"touched net {name} is not in the routed DEF")
+    entry = r_entries[name]
+    if not any("+ ROUTED" in line for line in entry) and \
+            len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1:
+        unrouted.append(name)
+    p_entries[name] = entry
 if unrouted:
-    fail("unrouted: " + " ".join(unrouted[:10]))
-design.evalTclString(f"write_db {os.environ['ROUTE_DB_OUT']}")
+    fail("unrouted: " + " ".join(sorted(unrouted)[:10]))
+v_start, v_end = section(routed, "VIAS")
+pv_start, pv_end = section(placed, "VIAS")
+merged = placed[:pv_start] + routed[v_start:v_end + 1] + placed[pv_end + 1:p_start + 1]
+for name in p_order:
+    merged.extend(p_entries[name])
+merged.extend(placed[p_end:])
+with open(os.environ["ROUTE_DEF_OUT"], "w") as handle:
+    handle.write("\n".join(merged))
+print(f"route_touched: {violations} router violations; {len(touched)} touched nets spliced into {os.environ['ROUTE_DEF_OUT']}")
 with open(f"{reports}/5_3_functional_route.txt", "w") as out:
     out.write(f"nets held {len(held)}, shapes {shapes}\nnets routed {len(touched)}, of them crossing a new cell "
               f"{len(cleared)}\nrouter violations {violations}\n")

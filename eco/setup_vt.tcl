@@ -14,7 +14,10 @@ set block [ord::get_db_block]
 
 # swaps between like masters only: the faster cell has the same footprint and pin shapes, so every net and
 # wire of the routed database stays as it is, and the extraction read above stays valid
-set setup_target 10.0
+# the revision's pass takes every endpoint to 10 ps; the base's repair after the functional pass
+# takes the paths that the patch slowed back to release 1.1's worst slack (SETUP_TARGET_PS)
+set setup_target [expr {[info exists ::env(SETUP_TARGET_PS)] ? $::env(SETUP_TARGET_PS) : 10.0}]
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "1_setup_vt"}]
 set hold_floor 15.0
 set rounds 4
 
@@ -156,12 +159,12 @@ unset_case_analysis [get_ports scan_enable]
 set after [slack_summary "after [dict size $swapped] swaps"]
 
 # swap list and summary
-set out [open $eco_build/reports/1_setup_vt.swaps w]
+set out [open $eco_build/reports/$stage.swaps w]
 dict for {name old} $swapped {
   puts $out "$name $old [[[$block findInst $name] getMaster] getName]"
 }
 close $out
-set out [open $eco_build/reports/1_setup_vt.rpt w]
+set out [open $eco_build/reports/$stage.rpt w]
 puts $out [format "period %.1f ps, setup target %.1f ps, hold floor %.1f ps" $core_period $setup_target $hold_floor]
 puts $out [format "vt swaps %d, sizes 0, buffers 0, moves 0, area added 0.0 um2" [dict size $swapped]]
 foreach {label figures} [list before $before after $after] {
@@ -169,4 +172,4 @@ foreach {label figures} [list before $before after $after] {
 }
 close $out
 
-write_db $eco_build/1_setup_vt.odb
+write_db $eco_build/$stage.odb
