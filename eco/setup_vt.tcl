@@ -151,7 +151,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   set_case_analysis 0 [get_ports scan_enable]
   puts "eco: round $round, $restored cells restored for hold"
-  if {$restored == 0} {
+  # another round while a swap's input load left an endpoint under the target, or hold took swaps back
+  set under [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$setup_target - 0.05}]]]
+  if {$restored == 0 && ($count == 0 || $under == 0)} {
     break
   }
 }
