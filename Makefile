@@ -262,15 +262,19 @@ ci:
 # sign-off command and the own scripts on both
 # the run's figures go to runs/signoff.csv; RECORD= leaves the file alone
 RECORD = --record
+# The two configurations are judged side by side, each with half of the threads.
+SIGNOFF_JOBS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(REF_BUILD)
 	$(MAKE) final
 	$(MAKE) eco-revision
 	status=0; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
-	signoff run signoff/vps.toml -j $(THREADS) $(RECORD) || status=1; \
-	signoff run signoff/vps-eco.toml -j $(THREADS) $(RECORD) || status=1; \
+	signoff run signoff/vps.toml -j $(SIGNOFF_JOBS) $(RECORD) > $(BUILD)/logs/signoff_vps.log 2>&1 & base=$$!; \
+	signoff run signoff/vps-eco.toml -j $(SIGNOFF_JOBS) $(RECORD) > $(ECO_BUILD)/logs/signoff_vps-eco.log 2>&1 & revision=$$!; \
+	wait $$base || status=1; wait $$revision || status=1; \
+	cat $(BUILD)/logs/signoff_vps.log $(ECO_BUILD)/logs/signoff_vps-eco.log; \
 	exit $$status
 
 # hand-off views of the base and of the 1,100 MHz revision, each into views/ of its build folder

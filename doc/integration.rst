@@ -50,7 +50,7 @@ ID             x_hi and y_hi
 Ports, pins, timing arcs and the bit positions of the copy format are unchanged. The change is
 made by a functional ECO pass on the routed layout of release 1.1 (Viewport Splitter
 Specification, RTL freeze). The figures of the timing models and of the comparison of the pins
-follow from the release run, RUN-TBD.
+follow from the release run, r16.
 
 Clocks
 ======

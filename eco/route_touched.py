@@ -14,6 +14,7 @@ taken from this session's DEF.
 import os
 import re
 import sys
+from collections import defaultdict
 
 import odb
 from openroad import Design, Tech
@@ -80,9 +81,9 @@ def over_new_cell(items):
     return False
 
 
-held = []
+# first the nets to route: the touched ones, and those whose low wiring crosses a new cell
+wired = {}
 cleared = []
-shapes = 0
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
         continue
@@ -98,6 +99,59 @@ for net in block.getNets():
         odb.dbWire_destroy(wire)
         cleared.append(net.getName())
         continue
+    wired[net.getName()] = items
+touched |= set(cleared)
+
+# The router checks corner and end-of-line spacing against ordinary wires only, not against special
+# ones (r15: 407 such faults at sign-off, each between a routed and a held net). So every net with a
+# shape in the window of a net to route, the box of its pins and 1 um around, stays an ordinary
+# routed net that the router checks and may move; the nets outside every window are held.
+window = int(1.0 * block.getDefUnits())
+bin_size = int(2.0 * block.getDefUnits())
+bins = defaultdict(list)
+boxes = []
+for name in touched:
+    net = block.findNet(name)
+    xs = []
+    ys = []
+    for iterm in net.getITerms():
+        box = iterm.getInst().getBBox()
+        xs += [box.xMin(), box.xMax()]
+        ys += [box.yMin(), box.yMax()]
+    for bterm in net.getBTerms():
+        box = bterm.getBBox()
+        xs += [box.xMin(), box.xMax()]
+        ys += [box.yMin(), box.yMax()]
+    if not xs:
+        continue
+    box = (min(xs) - window, min(ys) - window, max(xs) + window, max(ys) + window)
+    index = len(boxes)
+    boxes.append(box)
+    for bx in range(box[0] // bin_size, box[2] // bin_size + 1):
+        for by in range(box[1] // bin_size, box[3] // bin_size + 1):
+            bins[(bx, by)].append(index)
+
+
+def in_window(items):
+    for item in items:
+        x1, y1, x2, y2 = item[5]
+        for bx in range(x1 // bin_size, x2 // bin_size + 1):
+            for by in range(y1 // bin_size, y2 // bin_size + 1):
+                for index in bins.get((bx, by), ()):
+                    wx1, wy1, wx2, wy2 = boxes[index]
+                    if x1 < wx2 and x2 > wx1 and y1 < wy2 and y2 > wy1:
+                        return True
+    return False
+
+
+held = []
+near = []
+shapes = 0
+for name, items in wired.items():
+    net = block.findNet(name)
+    if in_window(items):
+        near.append(name)
+        continue
     swire = odb.dbSWire_create(net, "ROUTED")
     for item in items:
         if item[0] == "via":
@@ -110,11 +164,13 @@ for net in block.getNets():
     for iterm in net.getITerms():
         iterm.setSpecial()
     held.append(net)
-touched |= set(cleared)
-print(f"route_touched: {len(held)} nets held as special wiring ({shapes} shapes), {len(touched)} nets to route, "
-      f"{len(cleared)} of them because their M1 to M3 wiring crosses a new cell")
+print(f"route_touched: {len(held)} nets held as special wiring ({shapes} shapes), {len(touched)} nets to route "
+      f"({len(cleared)} of them because their M1 to M3 wiring crosses a new cell), {len(near)} routed nets in their "
+      f"windows left to the router")
 with open(f"{reports}/5_3_functional_cleared.txt", "w") as out:
     out.write("\n".join(sorted(cleared)) + "\n")
+with open(f"{reports}/5_3_functional_window.txt", "w") as out:
+    out.write("\n".join(sorted(near)) + "\n")
 
 design.evalTclString("set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]")
 design.evalTclString("set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment")
@@ -173,6 +229,10 @@ r_start, r_end, r_entries, r_order = net_entries(routed)
 # the held nets are special in this session, so its DEF lists them under SPECIALNETS; only the
 # touched nets are taken from its NETS section
 unrouted = []
+for name in near:
+    if name not in r_entries:
+        fail(f"window net {name} is not in the routed DEF")
+    p_entries[name] = r_entries[name]
 for name in touched:
     if name not in r_entries:
         fail(f"touched net {name} is not in the routed DEF")
@@ -194,6 +254,6 @@ with open(os.environ["ROUTE_DEF_OUT"], "w") as handle:
 print(f"route_touched: {violations} router violations; {len(touched)} touched nets spliced into {os.environ['ROUTE_DEF_OUT']}")
 with open(f"{reports}/5_3_functional_route.txt", "w") as out:
     out.write(f"nets held {len(held)}, shapes {shapes}\nnets routed {len(touched)}, of them crossing a new cell "
-              f"{len(cleared)}\nrouter violations {violations}\n")
+              f"{len(cleared)}\nrouted nets in the windows, left to the router {len(near)}\nrouter violations {violations}\n")
 if violations:
     fail(f"{violations} router violations")

@@ -26,16 +26,16 @@ layers = ["M8", "M9"]
 figure = "period_ns"
 max = 0.909
 
-# change budget against the patched base's record (release 1.2): 51,249 standard cells, 7,371.6917 um2
+# change budget against the patched base's record (release 1.2): 51,317 standard cells, 7,377.9903 um2
 # of cell area
 [[goal]]
 figure = "eco_touched_pct"
-value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 51249"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 51317"
 max = 5.0
 
 [[goal]]
 figure = "eco_area_added_pct"
-value = "100.0 * (cell_area_um2 - 7371.6917) / 7371.6917"
+value = "100.0 * (cell_area_um2 - 7377.9903) / 7377.9903"
 max = 2.0
 
 [[mode]]
