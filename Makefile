@@ -404,3 +404,19 @@ $(ECO_BUILD)/stamps/final.sum: flow/final.tcl flow/stream.py flow/layout_image.p
 .PHONY: FORCE
 FORCE:
 
+
+# one revision's views against an earlier release's, built from that release's commit: the abstract
+# must be equal, and the timing models' differences are printed (scripts/views_diff.py)
+OLD_VIEWS =
+OLD_NAME = $(VIEW_NAME)
+.PHONY: views-diff
+views-diff:
+	@test -n "$(OLD_VIEWS)" || { echo "views-diff: FAIL give OLD_VIEWS, the views folder of the earlier release"; exit 1; }
+	mkdir -p $(VIEW_LOGS)
+	$(PYTHON_EXE) scripts/views_diff.py $(OLD_VIEWS) $(OLD_NAME) $(VIEW_DIR) $(VIEW_NAME) > $(VIEW_LOGS)/views_diff.txt; \
+	  status=$$?; cat $(VIEW_LOGS)/views_diff.txt; exit $$status
+
+# the comparison must fail on an abstract with one pin moved
+.PHONY: views-diff-bad
+views-diff-bad:
+	tests/views_diff_bad.sh $(VIEW_DIR) $(VIEW_NAME)

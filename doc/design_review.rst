@@ -281,3 +281,66 @@ shown on the release's own files. None needed a change of RTL, netlist or layout
      - low
      - The stage is removed. A later repair of a routed database is a pass in ``eco/``.
      - none needed
+
+Review of the release 1.2 change
+--------------------------------
+
+The change of release 1.2 (exclusive scissor upper bounds and ID 0x5650_0002, Viewport Splitter
+Specification, RTL freeze) and the functional pass that brings it into the routed layout were
+checked for their risks. Each row names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 21
+     - A rasterizer that keeps the inclusive test on a release 1.2 block draws one more column and
+       row of samples per copy, so samples on a seam are drawn twice, once at each scale.
+     - high
+     - The ID reads 0x5650_0002, and the Integration Notes tell the driver to set the
+       rasterizers' test from it.
+     - the ID read in ``ownership``; Integration Notes
+   * - 22
+     - The largest exclusive bound does not fit the 14-bit field.
+     - medium
+     - None needed: column 2 or row 2 at scale 1 with offset 4095 gives 12287, below 2^14.
+     - ``ownership`` (x_hi = y_hi = 12287 on both ports)
+   * - 23
+     - An off-by-one at a split line leaves a sample to no region or to two, for one pair of
+       scales.
+     - high
+     - None needed: the bound is one past the owned range's last target sample for every scale.
+     - ``ownership``, box edges at b - 1 and b of every split line for all nine scale pairs, on
+       both ports and both lanes
+   * - 24
+     - The functional pass misses a changed register input, or changes logic outside the cone.
+     - high
+     - The pass compares 8,763 points of the routed netlist with the resynthesized RTL and
+       patches the 58 that differ; the sign-off command proves the patched netlist against the
+       reference and the RTL.
+     - ``equiv`` and ``rtl`` in r16; ``make bench-release-1-1``
+   * - 25
+     - The reference's adders are ripple chains, and the copied cone missed setup by up to 256 ps
+       on the placed patch.
+     - high
+     - The cone is mapped again for delay, its cells sized, and the slowed paths repaired by
+       threshold swaps to 21.0 ps.
+     - r15; slack in r16
+   * - 26
+     - The route of the touched nets, with every other net held, broke corner and end-of-line
+       spacing against the held nets' routing patches, which the held copy left out (407 faults
+       at sign-off in r15).
+     - high
+     - The held copy takes the patches from the DEF.
+     - ``routing`` and ``drc`` in r16
+   * - 27
+     - A marker copy's upper bound takes the +1 too, so it can equal x_lo or wrap, and a receiver
+       that draws from a marker's scissor draws a column.
+     - low
+     - The Interface Specification says that a rasterizer draws nothing for a marker.
+     - every run compares marker copies with the model
