@@ -7,9 +7,10 @@ The detailed router checks and may move every net that it routes, and in this ki
 incremental mode stops at a pin without an access point on an unchanged flip-flop (DRT-1231, seen in
 runs r04 and r05). So the patched placement is read from its DEF, every net outside the patch
 becomes special with its routed shapes as special wires, which the routers take as fixed, and only
-the touched nets are routed globally and in detail. The session loses the held nets' ordinary
-wires, so the result is the placed DEF with the touched nets' entries, and the via definitions,
-taken from this session's DEF.
+the touched nets are routed globally and in detail. A held net's special copy holds its path
+shapes and the patches (RECT) of its routing, read from the placed DEF. The session loses the held
+nets' ordinary wires, so the result is the placed DEF with the touched nets' entries, and the via
+definitions, taken from this session's DEF.
 """
 import os
 import re
@@ -34,6 +35,12 @@ reports = os.environ["ROUTE_REPORTS"]
 
 with open(os.environ["ROUTE_TOUCHED"]) as handle:
     touched = {line.rstrip("\n") for line in handle if line.strip()}
+# held nets that an earlier round's router left in a violation are routed too
+extra_file = os.environ.get("ROUTE_EXTRA")
+extra = set()
+if extra_file and os.path.exists(extra_file):
+    with open(extra_file) as handle:
+        extra = {line.rstrip("\n") for line in handle if line.strip()}
 for name in touched:
     if block.findNet(name) is None:
         fail(f"touched net {name} is not in the patched DEF")
@@ -95,63 +102,45 @@ for net in block.getNets():
     if wire is None:
         continue
     items = list(wire_shapes(wire))
-    if net.getSigType() != "CLOCK" and over_new_cell(items):
+    if (net.getSigType() != "CLOCK" and over_new_cell(items)) or net.getName() in extra:
         odb.dbWire_destroy(wire)
         cleared.append(net.getName())
         continue
     wired[net.getName()] = items
 touched |= set(cleared)
 
-# The router checks corner and end-of-line spacing against ordinary wires only, not against special
-# ones (r15: 407 such faults at sign-off, each between a routed and a held net). So every net with a
-# shape in the window of a net to route, the box of its pins and 1 um around, stays an ordinary
-# routed net that the router checks and may move; the nets outside every window are held.
-window = int(1.0 * block.getDefUnits())
-bin_size = int(2.0 * block.getDefUnits())
-bins = defaultdict(list)
-boxes = []
-for name in touched:
-    net = block.findNet(name)
-    xs = []
-    ys = []
-    for iterm in net.getITerms():
-        box = iterm.getInst().getBBox()
-        xs += [box.xMin(), box.xMax()]
-        ys += [box.yMin(), box.yMax()]
-    for bterm in net.getBTerms():
-        box = bterm.getBBox()
-        xs += [box.xMin(), box.xMax()]
-        ys += [box.yMin(), box.yMax()]
-    if not xs:
-        continue
-    box = (min(xs) - window, min(ys) - window, max(xs) + window, max(ys) + window)
-    index = len(boxes)
-    boxes.append(box)
-    for bx in range(box[0] // bin_size, box[2] // bin_size + 1):
-        for by in range(box[1] // bin_size, box[3] // bin_size + 1):
-            bins[(bx, by)].append(index)
-
-
-def in_window(items):
-    for item in items:
-        x1, y1, x2, y2 = item[5]
-        for bx in range(x1 // bin_size, x2 // bin_size + 1):
-            for by in range(y1 // bin_size, y2 // bin_size + 1):
-                for index in bins.get((bx, by), ()):
-                    wx1, wy1, wx2, wy2 = boxes[index]
-                    if x1 < wx2 and x2 > wx1 and y1 < wy2 and y2 > wy1:
-                        return True
-    return False
-
+# The held nets' wiring becomes special wiring: the path shapes of each wire, and the patches
+# (RECT) that the router added at its first routing, which the path iterator leaves out and which
+# are read from the placed DEF instead. r15's first splice lacked the patches, and its routed nets
+# broke corner and end-of-line spacing against them in 407 places.
+patches = defaultdict(list)
+with open(os.environ["ROUTE_DEF_IN"]) as handle:
+    in_nets = False
+    current = None
+    for line in handle:
+        if line.startswith("NETS "):
+            in_nets = True
+            continue
+        if line.startswith("END NETS"):
+            break
+        if not in_nets:
+            continue
+        if line.startswith("    - "):
+            current = line[6:].split(" ", 1)[0]
+        if " RECT " in line:
+            match = re.search(r"(?:NEW|ROUTED) (\S+)(?: TAPER| TAPERRULE \S+| STYLE \d+| MASK \d+)* \( (\S+) (\S+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", line)
+            if match is None or "*" in (match.group(2), match.group(3)):
+                fail(f"unread patch of net {current}: {line.strip()}")
+            x, y = int(match.group(2)), int(match.group(3))
+            patches[current].append((match.group(1), x + int(match.group(4)), y + int(match.group(5)),
+                                     x + int(match.group(6)), y + int(match.group(7))))
+db_tech = block.getTech()
 
 held = []
-near = []
 shapes = 0
+patch_count = 0
 for name, items in wired.items():
     net = block.findNet(name)
-    if in_window(items):
-        near.append(name)
-        continue
     swire = odb.dbSWire_create(net, "ROUTED")
     for item in items:
         if item[0] == "via":
@@ -160,23 +149,29 @@ for name, items in wired.items():
             x1, y1, x2, y2 = item[5]
             odb.dbSBox_create(swire, item[1], x1, y1, x2, y2, "NONE")
         shapes += 1
+    for layer_name, x1, y1, x2, y2 in patches.get(name, ()):
+        layer = db_tech.findLayer(layer_name)
+        if layer is None:
+            fail(f"patch of net {name} on unknown layer {layer_name}")
+        odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "NONE")
+        patch_count += 1
     net.setSpecial()
     for iterm in net.getITerms():
         iterm.setSpecial()
     held.append(net)
-print(f"route_touched: {len(held)} nets held as special wiring ({shapes} shapes), {len(touched)} nets to route "
-      f"({len(cleared)} of them because their M1 to M3 wiring crosses a new cell), {len(near)} routed nets in their "
-      f"windows left to the router")
+print(f"route_touched: {len(held)} nets held as special wiring ({shapes} shapes and {patch_count} patches), "
+      f"{len(touched)} nets to route ({len(cleared)} of them because their M1 to M3 wiring crosses a new cell)")
 with open(f"{reports}/5_3_functional_cleared.txt", "w") as out:
     out.write("\n".join(sorted(cleared)) + "\n")
-with open(f"{reports}/5_3_functional_window.txt", "w") as out:
-    out.write("\n".join(sorted(near)) + "\n")
 
 design.evalTclString("set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]")
 design.evalTclString("set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment")
 design.evalTclString(f"global_route -congestion_report_file {reports}/5_3_functional_congestion.rpt -verbose")
 drc_report = f"{reports}/5_3_functional_drc.rpt"
-design.evalTclString(f"detailed_route -output_drc {drc_report} -verbose 1")
+# a violation against a held net that the router cannot move stays through the stubborn-tile
+# iterations (r15: 9 to 12 from the twelfth to the twentieth and on), so the route ends at 24
+# iterations and the next round routes the held nets that the violations name
+design.evalTclString(f"detailed_route -output_drc {drc_report} -droute_end_iter 24 -verbose 1")
 
 # The held nets lost their ordinary wires in this session, so the result is spliced: the placed
 # DEF keeps every held net's wiring, and the touched nets' entries (and the via definitions, which
@@ -229,10 +224,6 @@ r_start, r_end, r_entries, r_order = net_entries(routed)
 # the held nets are special in this session, so its DEF lists them under SPECIALNETS; only the
 # touched nets are taken from its NETS section
 unrouted = []
-for name in near:
-    if name not in r_entries:
-        fail(f"window net {name} is not in the routed DEF")
-    p_entries[name] = r_entries[name]
 for name in touched:
     if name not in r_entries:
         fail(f"touched net {name} is not in the routed DEF")
@@ -252,8 +243,25 @@ merged.extend(placed[p_end:])
 with open(os.environ["ROUTE_DEF_OUT"], "w") as handle:
     handle.write("\n".join(merged))
 print(f"route_touched: {violations} router violations; {len(touched)} touched nets spliced into {os.environ['ROUTE_DEF_OUT']}")
+if violations:
+    # the held nets that the violations name are routed in the next round
+    held_names = {net.getName() for net in held}
+    named = set()
+    with open(drc_report) as handle:
+        for line in handle:
+            if line.strip().startswith("srcs:"):
+                for token in line.split(":", 1)[1].split():
+                    token = token.split(":", 1)[-1]
+                    if token in held_names:
+                        named.add(token)
+    if named and extra_file:
+        with open(extra_file, "w") as handle:
+            handle.write("\n".join(sorted(extra | named)) + "\n")
+        print(f"route_touched: {violations} router violations name {len(named)} held nets, routed in the next round: "
+              + " ".join(sorted(named)[:10]))
+        sys.exit(3)
 with open(f"{reports}/5_3_functional_route.txt", "w") as out:
-    out.write(f"nets held {len(held)}, shapes {shapes}\nnets routed {len(touched)}, of them crossing a new cell "
-              f"{len(cleared)}\nrouted nets in the windows, left to the router {len(near)}\nrouter violations {violations}\n")
+    out.write(f"nets held {len(held)}, shapes {shapes}, patches {patch_count}\nnets routed {len(touched)}, of them crossing a new cell "
+              f"{len(cleared)}\nrouter violations {violations}\n")
 if violations:
     fail(f"{violations} router violations")
