@@ -105,15 +105,10 @@ $(BUILD)/5_3_functional.odb: $(BUILD)/5_route.odb $(REF_BUILD)/1_synth.v $(BUILD
 	env ECO_START=$(BUILD)/5_route.odb FUNCTIONAL_PATCH=$(BUILD)/eco/functional.patch FUNCTIONAL_DB=$(BUILD)/5_3_functional.odb \
 	  /usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_3_functional_place.time \
 	  $(OPENROAD) eco/functional.tcl > $(BUILD)/logs/5_3_functional_place.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_3_functional_place.log; exit 1)
-	: > $(BUILD)/eco/route_extra.txt; \
-	for round in 1 2 3; do \
-	  env ROUTE_DEF_IN=$(BUILD)/eco/5_3_placed.def ROUTE_TOUCHED=$(BUILD)/eco/touched_nets.txt ROUTE_DEF_OUT=$(BUILD)/eco/5_3_routed.def \
-	    ROUTE_EXTRA=$(BUILD)/eco/route_extra.txt ROUTE_REPORTS=$(BUILD)/reports \
-	    /usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_3_functional_route_$$round.time \
-	    openroad -python -no_init -no_splash -exit -threads $(THREADS) eco/route_touched.py > $(BUILD)/logs/5_3_functional_route_$$round.log 2>&1; \
-	  status=$$?; [ $$status -eq 3 ] || break; \
-	done; \
-	[ $$status -eq 0 ] || { tail -n 20 $(BUILD)/logs/5_3_functional_route_$$round.log; exit 1; }
+	env ROUTE_DEF_IN=$(BUILD)/eco/5_3_placed.def ROUTE_TOUCHED=$(BUILD)/eco/touched_nets.txt ROUTE_DEF_OUT=$(BUILD)/eco/5_3_routed.def \
+	  ROUTE_REPORTS=$(BUILD)/reports /usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_3_functional_route.time \
+	  openroad -python -no_init -no_splash -exit -threads $(THREADS) eco/route_touched.py > $(BUILD)/logs/5_3_functional_route.log 2>&1 \
+	  || (tail -n 20 $(BUILD)/logs/5_3_functional_route.log; exit 1)
 	env ECO_START=$(BUILD)/5_route.odb FUNCTIONAL_PATCH=$(BUILD)/eco/functional.patch FUNCTIONAL_DB=$(BUILD)/5_3_functional.odb \
 	  /usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_3_functional_finish.time \
 	  $(OPENROAD) eco/functional_finish.tcl > $(BUILD)/logs/5_3_functional_finish.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_3_functional_finish.log; exit 1)

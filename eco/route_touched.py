@@ -36,7 +36,10 @@ reports = os.environ["ROUTE_REPORTS"]
 with open(os.environ["ROUTE_TOUCHED"]) as handle:
     touched = {line.rstrip("\n") for line in handle if line.strip()}
 # held nets that an earlier round's router left in a violation are routed too
-extra_file = os.environ.get("ROUTE_EXTRA")
+extra_file = os.environ.get("ROUTE_EXTRA", os.environ["ROUTE_DEF_OUT"] + ".extra")
+route_round = int(os.environ.get("ROUTE_ROUND", "1"))
+if route_round == 1 and "ROUTE_EXTRA" not in os.environ and os.path.exists(extra_file):
+    os.remove(extra_file)
 extra = set()
 if extra_file and os.path.exists(extra_file):
     with open(extra_file) as handle:
@@ -254,12 +257,17 @@ if violations:
                     token = token.split(":", 1)[-1]
                     if token in held_names:
                         named.add(token)
-    if named and extra_file:
+    if named and route_round < 3:
         with open(extra_file, "w") as handle:
             handle.write("\n".join(sorted(extra | named)) + "\n")
-        print(f"route_touched: {violations} router violations name {len(named)} held nets, routed in the next round: "
-              + " ".join(sorted(named)[:10]))
-        sys.exit(3)
+        print(f"route_touched: round {route_round}: {violations} router violations name {len(named)} held nets, "
+              f"routed in round {route_round + 1}: " + " ".join(sorted(named)[:10]), flush=True)
+        sys.stdout.flush()
+        # the next round starts from the placed DEF in a fresh session, which replaces this one
+        os.environ["ROUTE_ROUND"] = str(route_round + 1)
+        os.environ["ROUTE_EXTRA"] = extra_file
+        os.execvp("openroad", ["openroad", "-python", "-no_init", "-no_splash", "-exit",
+                               "-threads", os.environ.get("THREADS", "8"), "eco/route_touched.py"])
 with open(f"{reports}/5_3_functional_route.txt", "w") as out:
     out.write(f"nets held {len(held)}, shapes {shapes}, patches {patch_count}\nnets routed {len(touched)}, of them crossing a new cell "
               f"{len(cleared)}\nrouter violations {violations}\n")
