@@ -50,7 +50,9 @@ ID             x_hi and y_hi
 Ports, pins, timing arcs and the bit positions of the copy format are unchanged. The change is
 made by a functional ECO pass on the routed layout of release 1.1 (Viewport Splitter
 Specification, RTL freeze). The figures of the timing models and of the comparison of the pins
-follow from the release run, r16.
+will follow from release 1.2's run, which has not been made: release 1.2 is not signed off yet
+(its layout fails the sign-off command's routing and drc checks), and the views described below
+are release 1.1's.
 
 Clocks
 ======

@@ -724,7 +724,7 @@ exclusive (Box, clamping and scissor). The ID register reads 0x5650_0002 in plac
 commit 7bf0dae: ``vps_seam_unit``, whose x_hi and y_hi adders take a carry in, and
 ``vps_config``, which holds the ID value. No other RTL changed. The change is made by a
 functional ECO pass, a script on the routed database of release 1.1 kept with the ECO scripts,
-and not by a new implementation (runs r15 and r16). Release 1.1's versions of the two modules stay
+and not by a new implementation (run r15). Release 1.1's versions of the two modules stay
 in ``rtl/release_1_1`` for the build of the base layout that the pass starts from.
 
 Verification

@@ -62,7 +62,44 @@ pins, pin order, outline, clock tree, M8 and M9, and the placement of every star
 removed logic cells named under ``except``. Fillers are not start cells of that item.
 ``make check-functional-unchanged`` compares the macros and the grid below M8.
 
-FIGURES-TBD
+Figures of the pass, from the trials of run r15 on release 1.1's routed base (r15 record; no clean
+release run of this pass has finished yet):
+
+==========================================  =====================================================
+figure                                      value
+==========================================  =====================================================
+compare points, changed                     8,763, 58 (56 scissor bits of two lanes, ID bits 0, 1)
+reference cone, new map                     170 cells, 238 cells (ABC: 343 ps, 27.7 um2)
+cells added                                 293 (238 of the new map, 55 inverters of base nets)
+cells removed                               158 (the old cones, listed in the frozen table)
+cells resized                               6 (threshold swaps of the repair step)
+start cells moved                           0
+cell area added                             +10.28 um2 (+0.14%): 7,377.99 um2 from 7,367.71
+nets routed                                 1,513 (585 of the patch, 928 over new cells), and
+                                            3 held nets in a second round
+setup at the changed inputs, SS             +36.6 before; +7.4 routed; +21.8 after the repair
+worst setup, SS, base                       +21.7 before; +21.6 (sign-off, first trial) and
+                                            +21.8 after the repair
+worst hold, FF, base                        +6.3 before; +7.1 to +7.2 after
+run time                                    about 3 min to find and map the patch, 5 to place,
+                                            17 to 51 to route (one or two rounds), 3 to fill
+                                            and extract, 3 to repair; a full detailed route of
+                                            the block takes 40 min (r14)
+==========================================  =====================================================
+
+The paths through the changed cone, before and after, are in
+``build/vps/reports/5_3_functional_before.rpt`` and ``5_3_functional_after.rpt`` (each changed
+register input with its setup slack at SS and hold slack at FF, and the worst path of each), and
+the threshold repair's swaps in ``5_4_setup_vt.swaps``. Each added cell and the changed inputs
+that it serves are listed in ``5_3_functional_patch.txt``.
+
+Open: the sign-off command's routing and drc checks fail on the patched layout. Every fault lies
+between a net that the pass routed and a held net: the router holds the nets that it routes to
+corner spacing, and without the patches also to end-of-line spacing, only among ordinary wires,
+not against the special wiring that stands for the held nets. Trial A (held nets without their
+routing patches) left 407 faults, trial B (with the patches) 255 corner-spacing faults (r15).
+Growing the held shapes by 2 nm (trial C) crowded the cells' pins and did not converge.
+
 
 The revision's pass, ``setup_vt``
 ---------------------------------

@@ -139,6 +139,19 @@ with open(os.environ["ROUTE_DEF_IN"]) as handle:
                                      x + int(match.group(6)), y + int(match.group(7))))
 db_tech = block.getTech()
 
+# The router does not hold a routed net to the corner spacing of special wiring either (r15: 255
+# corner faults at sign-off after the patches were added). ROUTE_INFLATE_DBU grows each held metal
+# shape, the metal of its vias included, so that the router's spacing from the grown shape keeps
+# the diagonal distance to the real one above the corner rule. It is off: at 2 nm (r15, third
+# trial) the grown shapes crowded the cells' pins and the router stood at 10,976 violations after
+# its third iteration.
+inflate = int(os.environ.get("ROUTE_INFLATE_DBU", "0"))
+
+
+def grown(swire, layer, x1, y1, x2, y2):
+    odb.dbSBox_create(swire, layer, x1 - inflate, y1 - inflate, x2 + inflate, y2 + inflate, "NONE")
+
+
 held = []
 shapes = 0
 patch_count = 0
@@ -148,15 +161,21 @@ for name, items in wired.items():
     for item in items:
         if item[0] == "via":
             odb.dbSBox_create(swire, item[1], item[2], item[3], "NONE")
+            if inflate:
+                for box in item[1].getBoxes():
+                    layer = box.getTechLayer()
+                    if layer is not None and layer.getType() == "ROUTING":
+                        grown(swire, layer, item[2] + box.xMin(), item[3] + box.yMin(),
+                              item[2] + box.xMax(), item[3] + box.yMax())
         else:
             x1, y1, x2, y2 = item[5]
-            odb.dbSBox_create(swire, item[1], x1, y1, x2, y2, "NONE")
+            grown(swire, item[1], x1, y1, x2, y2)
         shapes += 1
     for layer_name, x1, y1, x2, y2 in patches.get(name, ()):
         layer = db_tech.findLayer(layer_name)
         if layer is None:
             fail(f"patch of net {name} on unknown layer {layer_name}")
-        odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "NONE")
+        grown(swire, layer, x1, y1, x2, y2)
         patch_count += 1
     net.setSpecial()
     for iterm in net.getITerms():

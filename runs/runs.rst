@@ -23,6 +23,7 @@ r11   2fe97cb    ECO pass on r09, 909 ps   +10.4  0      +6.3    0         0    
 r12   164a558    both revisions, sign-off  +21.7  0      +6.3    0         0      7,368
 r13   d832c9e    release 1.0, both revs.   +21.7  0      +6.3    0         0      7,368
 r14   81bed6d    release 1.1, both revs.   +21.7  0      +6.3    0         0      7,368
+r15   ead7f37    functional pass, trials   +21.6  0      +7.1    0         255    7,378
 ====  =========  ========================  =====  =====  ======  ========  =====  ==============
 
 r02's hold figure is with ideal clocks, before the tree; the tree stage repairs it. r03's DRC
@@ -49,3 +50,7 @@ revision on its routed database. Their figures are the base's; the revision's se
 is release 1.0. ``layout.png`` is r09's final layout, and r12 and r13 rebuilt the same netlist.
 r14 is release 1.1, the same procedure without the ECO stage and with the new views and their
 checks. Its netlists, DEFs and recorded figures equal r13's (r14 record).
+r15 is the set of trials of release 1.2's functional pass on release 1.1's routed base (r15
+record, with ``r15_patch.png``, the patched base of its second trial, new cells in orange). Its
+sign-off figures are those of the first trial's patched base: setup +21.6 ps, hold +7.1 ps, cell
+area 7,377.99 um2, with routing and drc failing. No release run of 1.2 has finished.
