@@ -210,19 +210,24 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
-# legalize the new cells only
-set held {}
-foreach inst [$block getInsts] {
-  if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+# the new cells alone move: every other placed cell is locked around the legalization
+proc legalize_new_cells {} {
+  global block new_names
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
   }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
 }
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+
+legalize_new_cells
 estimate_parasitics -placement
 endpoint_report "patched and legalized, wires estimated from placement" $reports/5_3_functional_placed_estimate.rpt
 
@@ -254,18 +259,7 @@ foreach inst $added {
     }
   }
 }
-set held {}
-foreach inst [$block getInsts] {
-  if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+legalize_new_cells
 global_connect
 estimate_parasitics -placement
 endpoint_report "after the patch's repair, wires estimated from placement" $reports/5_3_functional_repaired_estimate.rpt
