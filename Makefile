@@ -90,6 +90,8 @@ FUNCTIONAL_REMAP_DONT_USE = '*x1p*_ASAP7*' '*xp*_ASAP7*' 'SDF*' 'ICG*' 'DFF*' 'A
 # the paths that the patch slowed are repaired by threshold swaps to within 1 ps of release 1.1's
 # worst setup slack at the slow corner (+21.7 ps)
 FUNCTIONAL_SETUP_TARGET_PS = 21.0
+# sessions of the detailed route, each after a stop at a pin without an access point
+FUNCTIONAL_ROUTE_ROUNDS = 4
 .PHONY: functional
 functional: $(BUILD)/5_4_setup_vt.odb
 $(BUILD)/5_3_functional.odb: $(BUILD)/5_route.odb $(REF_BUILD)/1_synth.v $(BUILD)/stamps/functional.sum
@@ -105,10 +107,8 @@ $(BUILD)/5_3_functional.odb: $(BUILD)/5_route.odb $(REF_BUILD)/1_synth.v $(BUILD
 	env ECO_START=$(BUILD)/5_route.odb FUNCTIONAL_PATCH=$(BUILD)/eco/functional.patch FUNCTIONAL_DB=$(BUILD)/5_3_functional.odb \
 	  /usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_3_functional_place.time \
 	  $(OPENROAD) eco/functional.tcl > $(BUILD)/logs/5_3_functional_place.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_3_functional_place.log; exit 1)
-	env ROUTE_DEF_IN=$(BUILD)/eco/5_3_placed.def ROUTE_TOUCHED=$(BUILD)/eco/touched_nets.txt ROUTE_DEF_OUT=$(BUILD)/eco/5_3_routed.def \
-	  ROUTE_REPORTS=$(BUILD)/reports /usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_3_functional_route.time \
-	  openroad -python -no_init -no_splash -exit -threads $(THREADS) eco/route_touched.py > $(BUILD)/logs/5_3_functional_route.log 2>&1 \
-	  || (tail -n 20 $(BUILD)/logs/5_3_functional_route.log; exit 1)
+	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_3_functional_route.time \
+	  env ROUTE_ROUNDS=$(FUNCTIONAL_ROUTE_ROUNDS) eco/route_rounds.sh $(OPENROAD)
 	env ECO_START=$(BUILD)/5_route.odb FUNCTIONAL_PATCH=$(BUILD)/eco/functional.patch FUNCTIONAL_DB=$(BUILD)/5_3_functional.odb \
 	  /usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_3_functional_finish.time \
 	  $(OPENROAD) eco/functional_finish.tcl > $(BUILD)/logs/5_3_functional_finish.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_3_functional_finish.log; exit 1)
@@ -266,6 +266,12 @@ RECORD = --record
 SIGNOFF_JOBS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 signoff:
 	rm -rf $(BUILD) $(ECO_BUILD) $(REF_BUILD)
+	$(MAKE) signoff-update
+
+# the same on the build folders as they stand: a stage is built again only where its inputs' content
+# changed (stamps/)
+.PHONY: signoff-update
+signoff-update:
 	$(MAKE) final
 	$(MAKE) eco-revision
 	status=0; \
@@ -372,8 +378,8 @@ $(BUILD)/stamps/functional_setup_vt.sum: eco/setup_vt.tcl $(STAGE_SCRIPTS) FORCE
 	@mkdir -p $(@D); { echo '$(SETTINGS) $(FUNCTIONAL_SETUP_TARGET_PS)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 $(BUILD)/stamps/functional.sum: eco/start_netlist.tcl eco/functional_patch.py eco/functional.tcl eco/functional_common.tcl \
-  eco/route_touched.py eco/functional_finish.tcl flow/layout_image.py $(STAGE_SCRIPTS) FORCE
-	@mkdir -p $(@D); { echo '$(SETTINGS) $(FUNCTIONAL_REMAP_PS) $(FUNCTIONAL_REMAP_DONT_USE)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+  eco/route_rounds.sh eco/route_incremental.tcl eco/functional_finish.tcl flow/layout_image.py $(STAGE_SCRIPTS) FORCE
+	@mkdir -p $(@D); { echo '$(SETTINGS) $(FUNCTIONAL_REMAP_PS) $(FUNCTIONAL_REMAP_DONT_USE) $(FUNCTIONAL_ROUTE_ROUNDS)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 $(BUILD)/stamps/floorplan.sum: $(FUNC_SDC) flow/floorplan.tcl flow/setup.tcl flow/settings.tcl flow/scan_swap.tcl FORCE
 	@$(content_sum)

@@ -45,14 +45,18 @@ base's final stage (``6_final.odb``, base 1.2) → the revision's pass on that f
    back, with their names and places, wherever no new cell lands. ``repair_timing`` then sizes the
    new cells alone (every base cell is ``dont_touch``; buffering, pin swaps and cloning are off,
    since they would rewire base cells).
-5. Routing the touched nets (eco/route_touched.py). In this kit's router, an incremental detailed
-   route stops at a pin without an access point on an unchanged flip-flop (DRT-1231, runs r04 and
-   r05). So the placed patch is read from its DEF, every net outside it becomes special, with its
-   routed shapes as special wires that the routers take as fixed, and only the touched nets are
-   routed: nets of new or removed cells, the changed inputs, the reused nets, and the nets whose
-   M1 to M3 wiring crosses a new cell. The held nets then become ordinary again with their wiring
-   as it was. eco/functional_finish.tcl fills the gaps with ``FUNC_FILLER_`` cells, reconnects the
-   supplies, checks and extracts.
+5. Routing the touched nets (eco/route_rounds.sh, eco/route_incremental.tcl). The global router
+   follows the edits from ``global_route -start_incremental``, after the fillers leave, to
+   ``-end_incremental``, once the touched nets (nets of new or removed cells, the changed inputs and
+   the reused nets) have lost their wires; it gives them new guides, and every other net keeps its
+   wires and guides (``eco/5_3_placed.odb``). The detailed router then routes the nets without wires
+   and checks every net against every other, moving unchanged nets where it must. In this kit's
+   router that route can stop with DRT-1231, a pin without an access point, on a net that the patch
+   did not touch (runs r04, r05 and r15). The round then names the pin's net and ends, and the next
+   round, in a fresh session from the placed database, routes that net again from its guides too;
+   eco/route_rounds.sh runs up to four rounds (``FUNCTIONAL_ROUTE_ROUNDS``), and a round that
+   leaves a router violation fails. eco/functional_finish.tcl fills the gaps with
+   ``FUNC_FILLER_`` cells, checks and extracts.
 6. Threshold repair (eco/setup_vt.tcl with ``SETUP_TARGET_PS=21.0``). The endpoints that the patch
    took below 21.0 ps of setup slack at the slow corner, 0.7 ps under release 1.1's worst, get LVT
    cells of their paths swapped for SLVT twins of the same footprint, as in the revision's pass.

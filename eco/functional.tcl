@@ -1,6 +1,7 @@
 # The functional pass: the patch that eco/functional_patch.py found, applied to the base's routed
 # database. New cells go beside their fan-in and fan-out and are legalized with every other cell
-# locked; fillers give way only where a new cell lands; the touched nets alone are routed again.
+# locked; fillers give way only where a new cell lands; the touched nets lose their wires and get new
+# guides from an incremental global route, and eco/route_incremental.tcl routes them in detail.
 source flow/setup.tcl
 
 set start_db $::env(ECO_START)
@@ -15,6 +16,7 @@ read_db $start_db
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
@@ -44,6 +46,8 @@ foreach inst [$block getInsts] {
   }
 }
 remove_fillers
+# the global router follows every edit from here to -end_incremental
+global_route -start_incremental
 
 set added {}
 set touched [dict create]
@@ -320,7 +324,7 @@ foreach filler $fillers {
 # the fillers' supply pins, which a new instance lacks
 global_connect
 
-# the touched nets lose their wires; eco/route_touched.py routes them alone, from the DEF
+# the touched nets lose their wires and get new guides; every other net keeps its wires and guides
 set rerouted {}
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -332,10 +336,11 @@ foreach name [dict keys $touched] {
   }
   lappend rerouted $name
 }
+global_route -end_incremental -congestion_report_file $reports/5_3_functional_congestion.rpt
 set out [open $build/eco/touched_nets.txt w]
 puts $out [join [lsort $rerouted] "\n"]
 close $out
-write_def $build/eco/5_3_placed.def
+write_db $build/eco/5_3_placed.odb
 
 set out [open $reports/5_3_functional.txt w]
 puts $out "# the functional pass on [file tail $start_db], from [file tail $patch_file]"

@@ -7,17 +7,14 @@ set patch_file $::env(FUNCTIONAL_PATCH)
 set out_db $::env(FUNCTIONAL_DB)
 set reports $build/reports
 
-# the placed patch with the touched nets routed, spliced by eco/route_touched.py
-read_def $build/eco/5_3_routed.def
+# the patched database as eco/route_incremental.tcl routed it
+read_db $build/eco/5_3_routed.odb
 set ::clock_tree_built 1
 read_constraints
 source eco/functional_common.tcl
 
-# the gaps that the new cells leave get fillers of their own name; the DEF that the route step read
-# holds no global connection rules, so the floorplan's are given again
+# the gaps that the new cells leave get fillers of their own name
 filler_placement -prefix FUNC_FILLER_ $filler_cells
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 check_macros
