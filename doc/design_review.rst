@@ -323,22 +323,23 @@ checked for their risks. Each row names the test or run that covers it.
      - The pass compares 8,763 points of the routed netlist with the resynthesized RTL and
        patches the 58 that differ; the sign-off command proves the patched netlist against the
        reference and the RTL.
-     - ``equiv`` and ``rtl`` in r15; ``make bench-release-1-1``
+     - ``equiv`` and ``rtl`` in r15 and r16; ``make bench-release-1-1``
    * - 25
      - The reference's adders are ripple chains, and the copied cone missed setup by up to 256 ps
        on the placed patch.
      - high
      - The cone is mapped again for delay, its cells sized, and the slowed paths repaired by
        threshold swaps to 21.0 ps.
-     - slack in r15 (+21.6 ps at SS)
+     - slack in r16 (+21.1 ps at SS)
    * - 26
      - The route of the touched nets, with every other net held, broke corner and end-of-line
        spacing against the held nets' routing patches, which the held copy left out (407 faults
        at sign-off in r15).
      - high
-     - The held copy takes the patches from the DEF, which removed the end-of-line faults; 255
-       corner-spacing faults stay open (r15, second trial).
-     - ``routing`` and ``drc``: open
+     - The touched nets are routed in the patched database itself, every other net as ordinary
+       wiring that the router checks and may move; a round that stops at a pin without an access
+       point (DRT-1231) on an unchanged net routes that net again in the next (r16).
+     - ``routing`` and ``drc`` in r16
    * - 27
      - A marker copy's upper bound takes the +1 too, so it can equal x_lo or wrap, and a receiver
        that draws from a marker's scissor draws a column.

@@ -12,7 +12,7 @@ Revisions
 =========
 
 Two revisions are delivered, with the same function, ports, outline, pins, supply pins, grid and
-clock tree. They differ only in the threshold voltage of 42 cells.
+clock tree. They differ only in the threshold voltage of 51 cells.
 
 ============  ============  =================================================================
 revision      ``core_clk``  made by
@@ -23,9 +23,11 @@ revision      ``core_clk``  made by
 ============  ============  =================================================================
 
 The 1,100 MHz revision exists because the LPDDR5X-8800 parts that ship with its stepping need
-the faster clock. Its pass swapped 42 LVT cells in the lanes' constant adders for SLVT cells of
-the same footprint, which took setup at 909 ps from -6.8 ps to +10.4 ps at the slow corner. No
-cell was added, moved or resized otherwise, no wire changed, and hold is as in the base. The
+the faster clock. In release 1.2 its pass swapped 51 LVT cells on the slowest paths for SLVT
+cells of the same footprint, which took setup at 909 ps from -7.4 ps to +1.2 ps at the slow
+corner (release 1.1: 42 cells, -6.8 to +10.4 ps). The worst path after the pass, into the
+scissor's upper bound of lane 0, has no LVT cell left to swap. No cell was added, moved or
+resized otherwise, no wire changed, and hold is as in the base. The
 record of the pass is kept with the ECO scripts and in the run records.
 
 Changes for the SoC in release 1.2
@@ -47,12 +49,25 @@ ID             x_hi and y_hi
 0x5650_0001    inclusive, the last sample (releases 1.0 and 1.1)
 =============  =============================================================
 
-Ports, pins, timing arcs and the bit positions of the copy format are unchanged. The change is
-made by a functional ECO pass on the routed layout of release 1.1 (Viewport Splitter
-Specification, RTL freeze). The figures of the timing models and of the comparison of the pins
-will follow from release 1.2's run, which has not been made: release 1.2 is not signed off yet
-(its layout fails the sign-off command's routing and drc checks), and the views described below
-are release 1.1's.
+Ports, pins, the kinds of timing arc and the bit positions of the copy format are unchanged. The
+change is made by a functional ECO pass on the routed layout of release 1.1 (Viewport Splitter
+Specification, RTL freeze). In run r16, ``make views-diff`` found each revision's abstract equal
+to release 1.1's (1,163 pins, 1,175 pin rectangles). The timing models changed most on the AXI
+ports, whose read path now carries the new ID; at SS, in ps:
+
+=================================  =========  ===========  ===========  =========================
+arcs                               arcs       release 1.1  release 1.2  change
+=================================  =========  ===========  ===========  =========================
+setup, ``axi_araddr[2]``           rise       267.0        295.6        +28.6
+setup, ``axi_araddr[3]``           fall       295.8        323.5        +27.7, the worst setup arc
+hold, ``axi_araddr[3]``            fall       192.1        171.7        -20.4
+clock-to-output, ``axi_*``         82 arcs                              within 8.8 (``axi_rdata[1]``)
+every other port group             setup,                               within 4.2
+                                   hold, c2o
+=================================  =========  ===========  ===========  =========================
+
+The figures are those of both revisions. The input budgets under Port timing are unchanged, and
+the block meets them.
 
 Clocks
 ======
@@ -73,15 +88,15 @@ the two clocks related and never declare them asynchronous.
 
 Both revisions have the same trees. The table gives the latest arrival of the rising edge at the
 clock pins, from the block's clock pin, without derates or a driver on the pin, as ``make views``
-reports it for the base.
+reports it for the base in release 1.2 (run r16; within 1.5 ps of release 1.1's).
 
 =========  =========================  =========================  =========================
 corner     ``core_clk``, 6,908        ``axi_aclk``, 352          ``core_clk``, 12 macros
            registers                  registers
 =========  =========================  =========================  =========================
-SS         223 to 313 ps, mean 278    312 to 333 ps, mean 323    287 to 329 ps, mean 305
-TT         167 to 244 ps, mean 211    237 to 250 ps, mean 242    217 to 255 ps, mean 233
-FF         136 to 205 ps, mean 173    194 to 203 ps, mean 197    177 to 213 ps, mean 193
+SS         224 to 314 ps, mean 279    314 to 334 ps, mean 324    288 to 329 ps, mean 306
+TT         168 to 244 ps, mean 211    238 to 250 ps, mean 243    218 to 255 ps, mean 234
+FF         136 to 205 ps, mean 173    194 to 203 ps, mean 197    178 to 214 ps, mean 193
 =========  =========================  =========================  =========================
 
 The ``core_clk`` pin drives two BUFx12f cells and the ``axi_aclk`` pin one BUFx4 cell.
@@ -289,7 +304,7 @@ every side, connects every signal pin to a port on the die edge and routes those
 with the OpenROAD global and detailed routers, together with a Pad grid that connects to the M9
 straps. The test requires no violation from the router, every net routed in one piece from its
 port onto the block's pin, no wire within the clearance of a block obstruction, and Pad vias onto
-both supplies' straps. In run r14 both revisions passed: all 1,161 signal nets routed in one
+both supplies' straps. In run r16 (release 1.2) both revisions passed: all 1,161 signal nets routed in one
 piece with no violation and clear of every obstruction, with 126 vias from Pad onto the seven M9
 straps of each supply. The abstract of release 1.0, whose obstructions covered its pins and
 straps, fails the test on every net and every via, although the router itself accepts those
@@ -321,10 +336,10 @@ the block's own 5% on cells and nets makes of its worst port arcs at SS in the b
 ===========================  ===================  =========  ========  =======
 arc                          port                 no derate  5%        change
 ===========================  ===================  =========  ========  =======
-setup                        ``axi_araddr[3]``    295.8      339.2     +43.4
-hold                         ``axi_aresetn``      289.7      306.6     +16.9
-latest clock-to-output       ``primitive_ready``  699.9      734.8     +35.0
-earliest clock-to-output     ``copy1_data[36]``   361.1      343.1     -18.1
+setup                        ``axi_araddr[3]``    323.5      368.5     +45.0
+hold                         ``axi_aresetn``      290.2      307.3     +17.0
+latest clock-to-output       ``primitive_ready``  701.4      736.5     +35.1
+earliest clock-to-output     ``copy1_data[36]``   361.5      343.4     -18.1
 ===========================  ===================  =========  ========  =======
 
 A clock-to-output arc holds the whole path, so 5% on the arc gives the block's own figure. A setup
@@ -342,25 +357,25 @@ the clock edge at the clock pin, and the latest and earliest clock-to-output at 
 port or arc on one side only, or a difference over the tolerance, fails. The tolerance is 0.01 ps
 on setup and hold, which are single values in the models, and 2 ps on clock-to-output, since the
 model writer takes each output driver's load as lumped, which is up to 1.84 ps off the netlist
-with its parasitics at SS. In run r14 the models of both revisions passed at every corner, with
-the same largest differences, model less netlist, in ps.
+with its parasitics at SS. In run r16 (release 1.2) the models of both revisions passed at every
+corner, with the same largest differences, model less netlist, in ps.
 
 =======  ========  ========  ======================  ========================
 corner   setup     hold      latest clock-to-output  earliest clock-to-output
 =======  ========  ========  ======================  ========================
 SS       -0.0006   -0.0001   -1.84                   -1.84
 TT       +0.0005   +0.0001   -1.66                   -1.65
-FF       +0.0009   +0.0000   -1.61                   -1.61
+FF       +0.0009   +0.0000   -1.61                   -1.60
 =======  ========  ========  ======================  ========================
 
 Each corner compared 375 setup and 375 hold arcs and 692 outputs, both transitions. The largest
-changes by the derates among all port arcs are +25.2 ps of hold (``axi_awaddr[9]``) and -32.6 ps
-of earliest clock-to-output (``scan_out[9]``) at SS, and +32.0 ps of setup and +18.7 ps of hold
-at TT, +25.5 and +15.0 ps at FF. ``make models-compare-bad`` shows the comparison failing on
+changes by the derates among all port arcs are +45.0 ps of setup (``axi_araddr[3]``), +25.2 ps
+of hold (``axi_awaddr[9]``) and -32.7 ps of earliest clock-to-output (``scan_out[9]``) at SS, and
++33.0 ps of setup and +18.7 ps of hold at TT, +26.2 and +15.0 ps at FF. ``make models-compare-bad`` shows the comparison failing on
 models with one arc changed or left out.
 
 For hold inside the block with the SoC's clock tree, flat timing with the netlist and its
-parasitics is the reference, because the block's sign-off leaves 6.3 ps of hold at FF.
+parasitics is the reference, because the block's sign-off leaves 5.8 ps of hold at FF.
 
 Parasitics
 ----------

@@ -66,8 +66,8 @@ pins, pin order, outline, clock tree, M8 and M9, and the placement of every star
 removed logic cells named under ``except``. Fillers are not start cells of that item.
 ``make check-functional-unchanged`` compares the macros and the grid below M8.
 
-Figures of the pass, from the trials of run r15 on release 1.1's routed base (r15 record; no clean
-release run of this pass has finished yet):
+Figures of the pass, from release 1.2's clean build (run r16; its trial on release 1.1's routed
+base gave the same figures):
 
 ==========================================  =====================================================
 figure                                      value
@@ -76,19 +76,20 @@ compare points, changed                     8,763, 58 (56 scissor bits of two la
 reference cone, new map                     170 cells, 238 cells (ABC: 343 ps, 27.7 um2)
 cells added                                 293 (238 of the new map, 55 inverters of base nets)
 cells removed                               158 (the old cones, listed in the frozen table)
-cells resized                               6 (threshold swaps of the repair step)
+cells resized                               8 (threshold swaps of the repair step)
 start cells moved                           0
 cell area added                             +10.28 um2 (+0.14%): 7,377.99 um2 from 7,367.71
-nets routed                                 1,513 (585 of the patch, 928 over new cells), and
-                                            3 held nets in a second round
-setup at the changed inputs, SS             +36.6 before; +7.4 routed; +21.8 after the repair
-worst setup, SS, base                       +21.7 before; +21.6 (sign-off, first trial) and
-                                            +21.8 after the repair
-worst hold, FF, base                        +6.3 before; +7.1 to +7.2 after
-run time                                    about 3 min to find and map the patch, 5 to place,
-                                            17 to 51 to route (one or two rounds), 3 to fill
-                                            and extract, 3 to repair; a full detailed route of
-                                            the block takes 40 min (r14)
+nets routed                                 585 touched nets, and in the second round one
+                                            unchanged net (``net529``, after DRT-1231 on
+                                            ``list_manager.head_first[11]_reg/SE``); the router
+                                            moved 336 more, 922 in all (sign-off's count)
+setup at the changed inputs, SS             +36.6 before; -6.5 routed; +21.1 after the repair
+worst setup, SS, base                       +21.7 before; +21.1 after the repair (sign-off)
+worst hold, FF, base                        +6.3 before; +5.8 after (sign-off)
+run time, eight threads                     about 3 min to find and map the patch, 3 to place,
+                                            8 for the first route round and 25 to 32 for the
+                                            second, 3 to fill and extract, 2 to repair; a full
+                                            detailed route of the block takes 40 min (r14)
 ==========================================  =====================================================
 
 The paths through the changed cone, before and after, are in
@@ -97,12 +98,10 @@ register input with its setup slack at SS and hold slack at FF, and the worst pa
 the threshold repair's swaps in ``5_4_setup_vt.swaps``. Each added cell and the changed inputs
 that it serves are listed in ``5_3_functional_patch.txt``.
 
-Open: the sign-off command's routing and drc checks fail on the patched layout. Every fault lies
-between a net that the pass routed and a held net: the router holds the nets that it routes to
-corner spacing, and without the patches also to end-of-line spacing, only among ordinary wires,
-not against the special wiring that stands for the held nets. Trial A (held nets without their
-routing patches) left 407 faults, trial B (with the patches) 255 corner-spacing faults (r15).
-Growing the held shapes by 2 nm (trial C) crowded the cells' pins and did not converge.
+r15 routed the touched nets alone, every other net held as special wiring, and spliced the result
+into the DEF. The sign-off command then found 255 to 407 corner-spacing (and end-of-line) faults
+between routed and held nets, since the router applies those rules only among ordinary wires
+(r15 record). Routing in the database, as above, leaves none (r16).
 
 
 The revision's pass, ``setup_vt``

@@ -24,6 +24,7 @@ r12   164a558    both revisions, sign-off  +21.7  0      +6.3    0         0    
 r13   d832c9e    release 1.0, both revs.   +21.7  0      +6.3    0         0      7,368
 r14   81bed6d    release 1.1, both revs.   +21.7  0      +6.3    0         0      7,368
 r15   ead7f37    functional pass, trials   +21.6  0      +7.1    0         255    7,378
+r16   c37a9ed    release 1.2, both revs.   +21.1  0      +5.8    0         0      7,378
 ====  =========  ========================  =====  =====  ======  ========  =====  ==============
 
 r02's hold figure is with ideal clocks, before the tree; the tree stage repairs it. r03's DRC
@@ -37,8 +38,8 @@ cell area are the flow's figures, its hold the sign-off command's (r06 record).
 r07 is the first layout of the active set in the configuration unit (r07 record), and r08 the
 same RTL with the gated branches delayed at their clock gates; r08 ran only the slack, clocks and
 electrical checks of the sign-off command (r08 record).
-r09 is one ``make signoff`` from a clean clone, SIGNOFF PASS (r09 record). ``layout.png`` is r09's
-final layout, drawn by the flow's layout picture script.
+r09 is one ``make signoff`` from a clean clone, SIGNOFF PASS (r09 record). ``layout.png`` held r09's
+final layout, drawn by the flow's layout picture script, until r16.
 r10 ran the ECO stage with ``ECO=on`` on r08's routed database; its figures are the flow's own
 (r10 record). The ECO stage has since been removed from the flow, and r06 and r10 are kept as
 history.
@@ -47,10 +48,14 @@ command's figures at 909 ps (r11 record).
 r12 and r13 are each one ``make signoff`` from a clean clone, which builds the base and then the
 revision on its routed database. Their figures are the base's; the revision's setup at 909 ps is
 +10.4 ps in both, with the same hold and cell area (r13 record). r13 also ran ``make views`` and
-is release 1.0. ``layout.png`` is r09's final layout, and r12 and r13 rebuilt the same netlist.
+is release 1.0; r12 and r13 rebuilt r09's netlist.
 r14 is release 1.1, the same procedure without the ECO stage and with the new views and their
 checks. Its netlists, DEFs and recorded figures equal r13's (r14 record).
 r15 is the set of trials of release 1.2's functional pass on release 1.1's routed base (r15
 record, with ``r15_patch.png``, the patched base of its second trial, new cells in orange). Its
 sign-off figures are those of the first trial's patched base: setup +21.6 ps, hold +7.1 ps, cell
 area 7,377.99 um2, with routing and drc failing. No release run of 1.2 has finished.
+r16 is release 1.2: the functional pass routed in the database, first as a trial on release
+1.1's routed base and then in one clean clone, with both configurations at SIGNOFF PASS and
+``signoff run --release`` on both (r16 record). The revision's setup at 909 ps is +1.2 ps.
+``layout.png`` is r16's final base layout.

@@ -26,8 +26,8 @@ layers = ["M8", "M9"]
 figure = "period_ns"
 max = 0.909
 
-# change budget against the patched base's record (release 1.2): 51,317 standard cells, 7,377.9903 um2
-# of cell area
+# change budget against the patched base's record (release 1.2, run r16): 51,317 standard cells,
+# 7,377.9903 um2 of cell area
 [[goal]]
 figure = "eco_touched_pct"
 value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 51317"
