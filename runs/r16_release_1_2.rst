@@ -108,3 +108,6 @@ release: 19 min from synthesis to global route and 50 min of detailed route (bes
 route), 41 min for the functional pass's two route rounds,
 about 20 min for the rest of the pass, the final stages and the revision, 15 min for the two
 recorded sign-off runs side by side and 17 min for the two release runs.
+
+In the same clone at c37a9ed, ``make test-bench`` ran after the release runs: all 11 faulty
+copies of the RTL failed, as required (``y_hi_inclusive`` and ``old_id`` among them).
