@@ -84,9 +84,14 @@ FUNCTIONAL_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,AO_$(vt)_SS_nldm_211
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 # the patch's cone is mapped again for delay alone, with the cells that synthesis may use
 FUNCTIONAL_REMAP_PS = 150
+# delay-oriented balancing before the map shortens the cone's carry chains: ABC's own estimate fell from
+# 343 to 265 ps on release 1.2's cone (eco/README.rst)
+FUNCTIONAL_REMAP_SCRIPT = strash;&get,-n;&st;&b,-d;&syn2;&b,-d;&dch,-f;&put;map,{D};buffer,-p;upsize,{D};dnsize,{D};stime,-p
 FUNCTIONAL_REMAP_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
 FUNCTIONAL_REMAP_DONT_USE = '*x1p*_ASAP7*' '*xp*_ASAP7*' 'SDF*' 'ICG*' 'DFF*' 'ASYNC*' 'DHL*' 'DLL*' 'TIE*' '*_R'
+# the new cells are sized for the revision's period, which runs on the same cells
+FUNCTIONAL_SIZING_PS = 909.0
 # the paths that the patch slowed are repaired by threshold swaps to within 1 ps of release 1.1's
 # worst setup slack at the slow corner (+21.7 ps)
 FUNCTIONAL_SETUP_TARGET_PS = 21.0
@@ -101,14 +106,14 @@ $(BUILD)/5_3_functional.odb: $(BUILD)/5_route.odb $(REF_BUILD)/1_synth.v $(BUILD
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_3_functional_patch.time \
 	  $(PYTHON_EXE) eco/functional_patch.py --liberty $(FUNCTIONAL_LIBS) --start $(BUILD)/eco/5_route.v \
 	  --reference $(REF_BUILD)/1_synth.v --hold scan_enable=0 --inserted 'scan_out*' \
-	  --remap-delay $(FUNCTIONAL_REMAP_PS) --remap-liberty $(FUNCTIONAL_REMAP_LIBS) --remap-dont-use $(FUNCTIONAL_REMAP_DONT_USE) \
+	  --remap-delay $(FUNCTIONAL_REMAP_PS) --remap-script '$(FUNCTIONAL_REMAP_SCRIPT)' --remap-liberty $(FUNCTIONAL_REMAP_LIBS) --remap-dont-use $(FUNCTIONAL_REMAP_DONT_USE) \
 	  --work $(BUILD)/eco --patch $(BUILD)/eco/functional.patch --report $(BUILD)/reports/5_3_functional_patch.txt \
 	  > $(BUILD)/logs/5_3_functional_patch.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_3_functional_patch.log; exit 1)
 	env ECO_START=$(BUILD)/5_route.odb FUNCTIONAL_PATCH=$(BUILD)/eco/functional.patch FUNCTIONAL_DB=$(BUILD)/5_3_functional.odb \
-	  /usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_3_functional_place.time \
+	  FUNCTIONAL_SIZING_PS=$(FUNCTIONAL_SIZING_PS) /usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_3_functional_place.time \
 	  $(OPENROAD) eco/functional.tcl > $(BUILD)/logs/5_3_functional_place.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_3_functional_place.log; exit 1)
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_3_functional_route.time \
-	  env ROUTE_ROUNDS=$(FUNCTIONAL_ROUTE_ROUNDS) eco/route_rounds.sh $(OPENROAD)
+	  env ROUTE_STAGE=5_3 ROUTE_ROUNDS=$(FUNCTIONAL_ROUTE_ROUNDS) eco/route_rounds.sh $(OPENROAD)
 	env ECO_START=$(BUILD)/5_route.odb FUNCTIONAL_PATCH=$(BUILD)/eco/functional.patch FUNCTIONAL_DB=$(BUILD)/5_3_functional.odb \
 	  /usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_3_functional_finish.time \
 	  $(OPENROAD) eco/functional_finish.tcl > $(BUILD)/logs/5_3_functional_finish.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_3_functional_finish.log; exit 1)
@@ -119,9 +124,38 @@ $(BUILD)/5_4_setup_vt.odb: $(BUILD)/5_3_functional.odb $(BUILD)/stamps/functiona
 	  env ECO_START=$(BUILD)/5_3_functional.odb ECO_BUILD=$(BUILD) ECO_STAGE=5_4_setup_vt SETUP_TARGET_PS=$(FUNCTIONAL_SETUP_TARGET_PS) \
 	  $(OPENROAD) eco/setup_vt.tcl > $(BUILD)/logs/5_4_setup_vt.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_4_setup_vt.log; exit 1)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_4_setup_vt.odb $(BUILD)/stamps/final.sum
+# the power recovery pass (eco/README.rst): smaller drives, then RVT twins, each change judged at the
+# revision's period with a setup band of 10 ps for the revision, 14 ps for the route's effect on
+# nearby nets (release 1.2) and 1 ps to spare; hold at the fast corner keeps 0.5 ps over release
+# 1.2's +5.8 ps less 1 ps
+POWER_BAND_PS = 25.0
+# and at the base's own period, 1 ps over its limit of +20 ps
+POWER_BASE_BAND_PS = 21.0
+POWER_HOLD_FLOOR_PS = 5.3
+POWER_ROUTE_ROUNDS = 4
+POWER_SETTINGS = $(ECO_PERIOD_PS) $(POWER_BAND_PS) $(POWER_BASE_BAND_PS) $(POWER_HOLD_FLOOR_PS)
+power_step = env ECO_STAGE=$(1) POWER_STEP=$(2) ECO_START=$(3) ECO_SPEF=$(4) CLOCK_PERIOD_PS=$(ECO_PERIOD_PS) \
+  POWER_BAND_PS=$(POWER_BAND_PS) POWER_HOLD_FLOOR_PS=$(POWER_HOLD_FLOOR_PS) \
+  POWER_BASE_PERIOD_PS=$(CLOCK_PERIOD_PS) POWER_BASE_BAND_PS=$(POWER_BASE_BAND_PS) \
+  /usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/$(1).time \
+  $(OPENROAD) eco/power_recovery.tcl > $(BUILD)/logs/$(1).log 2>&1 || (tail -n 20 $(BUILD)/logs/$(1).log; exit 1)
+.PHONY: power
+power: $(BUILD)/5_6_power_vt.odb
+
+$(BUILD)/5_5_power_size.odb: $(BUILD)/5_4_setup_vt.odb $(BUILD)/stamps/power_size.sum
+	$(call power_step,5_5_power_size,size,$(BUILD)/5_4_setup_vt.odb,$(BUILD)/5_3_functional.spef)
+	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_5_power_size_route.time \
+	  env ROUTE_STAGE=5_5_power_size ROUTE_ROUNDS=$(POWER_ROUTE_ROUNDS) eco/route_rounds.sh $(OPENROAD)
+	env ROUTE_STAGE=5_5_power_size FILLER_PREFIX=POWER_FILLER_ \
+	  /usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_5_power_size_finish.time \
+	  $(OPENROAD) eco/route_finish.tcl > $(BUILD)/logs/5_5_power_size_finish.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_5_power_size_finish.log; exit 1)
+
+$(BUILD)/5_6_power_vt.odb: $(BUILD)/5_5_power_size.odb $(BUILD)/stamps/power_vt.sum
+	$(call power_step,5_6_power_vt,vt,$(BUILD)/5_5_power_size.odb,$(BUILD)/5_5_power_size.spef)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_6_power_vt.odb $(BUILD)/stamps/final.sum
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/6_final.time \
-	  env FINAL_FROM=$(BUILD)/5_4_setup_vt.odb $(OPENROAD) flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1 || (tail -n 20 $(BUILD)/logs/6_final.log; exit 1)
+	  env FINAL_FROM=$(BUILD)/5_6_power_vt.odb $(OPENROAD) flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1 || (tail -n 20 $(BUILD)/logs/6_final.log; exit 1)
 	$(PYTHON_EXE) flow/stream.py $(BUILD)/6_final.def $(BUILD)/6_final.gds > $(BUILD)/logs/6_stream.log 2>&1 || (tail -n 20 $(BUILD)/logs/6_stream.log; exit 1)
 	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/6_final.def $(BUILD)/reports/6_final.png
 
@@ -283,6 +317,35 @@ signoff-update:
 	cat $(BUILD)/logs/signoff_vps.log $(ECO_BUILD)/logs/signoff_vps-eco.log; \
 	exit $$status
 
+# The standard cells' power of both revisions at the slow corner (0.63 V, 100 C): the sign-off command's
+# power check alone, on configurations of their own whose power corner is the slow one, and the
+# power tables of those runs and of make signoff's runs (typical corner) split by threshold flavour
+# and by unit (scripts/power_split.py); into reports/power_*.txt of each build folder
+.PHONY: power-report slack-histograms
+power-report:
+	status=0; \
+	for config in vps:$(BUILD) vps-eco:$(ECO_BUILD); do \
+	  name=$${config%%:*}; build=$${config#*:}; \
+	  signoff run signoff/$$name-power-ss.toml --only power -j $(SIGNOFF_JOBS) --out $$build/signoff-power-ss \
+	    > $$build/logs/signoff_power_ss.log 2>&1 || status=1; \
+	  tail -n 1 $$build/logs/signoff_power_ss.log; \
+	  $(PYTHON_EXE) scripts/power_split.py --instances $$build/signoff-power-ss/power/instances.tsv --netlist $$build/6_final.v \
+	    --title "$$name, SS 0.63 V 100 C, sign-off power check of signoff/$$name-power-ss.toml" > $$build/reports/power_ss.txt || status=1; \
+	  $(PYTHON_EXE) scripts/power_split.py --instances build/signoff/$$name/power/instances.tsv --netlist $$build/6_final.v \
+	    --title "$$name, TT 0.7 V 25 C, sign-off power check of signoff/$$name.toml" > $$build/reports/power_tt.txt || status=1; \
+	done; \
+	exit $$status
+
+# standard cells by the worst setup slack through them at the slow corner, at both periods
+# (scripts/slack_histogram.tcl), into reports/ of each build folder
+slack-histograms:
+	HIST_DB=$(BUILD)/6_final.odb HIST_SPEF=$(BUILD)/6_final.spef CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+	  HIST_OUT=$(BUILD)/reports/slack_histogram_$(CLOCK_PERIOD_PS).txt $(OPENROAD) scripts/slack_histogram.tcl
+	HIST_DB=$(BUILD)/6_final.odb HIST_SPEF=$(BUILD)/6_final.spef CLOCK_PERIOD_PS=$(ECO_PERIOD_PS) \
+	  HIST_OUT=$(BUILD)/reports/slack_histogram_$(ECO_PERIOD_PS).txt $(OPENROAD) scripts/slack_histogram.tcl
+	HIST_DB=$(ECO_BUILD)/6_final.odb HIST_SPEF=$(ECO_BUILD)/6_final.spef CLOCK_PERIOD_PS=$(ECO_PERIOD_PS) \
+	  HIST_OUT=$(ECO_BUILD)/reports/slack_histogram_$(ECO_PERIOD_PS).txt $(OPENROAD) scripts/slack_histogram.tcl
+
 # hand-off views of the base and of the 1,100 MHz revision, each into views/ of its build folder
 .PHONY: views views-one views-check views-check-bad models-compare models-compare-bad
 
@@ -379,7 +442,14 @@ $(BUILD)/stamps/functional_setup_vt.sum: eco/setup_vt.tcl $(STAGE_SCRIPTS) FORCE
 
 $(BUILD)/stamps/functional.sum: eco/start_netlist.tcl eco/functional_patch.py eco/functional.tcl eco/functional_common.tcl \
   eco/route_rounds.sh eco/route_incremental.tcl eco/functional_finish.tcl flow/layout_image.py $(STAGE_SCRIPTS) FORCE
-	@mkdir -p $(@D); { echo '$(SETTINGS) $(FUNCTIONAL_REMAP_PS) $(FUNCTIONAL_REMAP_DONT_USE) $(FUNCTIONAL_ROUTE_ROUNDS)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+	@mkdir -p $(@D); { echo '$(SETTINGS) $(FUNCTIONAL_REMAP_PS) $(FUNCTIONAL_REMAP_SCRIPT) $(FUNCTIONAL_REMAP_DONT_USE) $(FUNCTIONAL_SIZING_PS) $(FUNCTIONAL_ROUTE_ROUNDS)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+$(BUILD)/stamps/power_size.sum: eco/power_recovery.tcl eco/power_common.tcl eco/route_rounds.sh eco/route_incremental.tcl \
+  eco/route_finish.tcl $(STAGE_SCRIPTS) FORCE
+	@mkdir -p $(@D); { echo '$(SETTINGS) $(POWER_SETTINGS) $(POWER_ROUTE_ROUNDS)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+$(BUILD)/stamps/power_vt.sum: eco/power_recovery.tcl eco/power_common.tcl $(STAGE_SCRIPTS) FORCE
+	@mkdir -p $(@D); { echo '$(SETTINGS) $(POWER_SETTINGS)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 $(BUILD)/stamps/floorplan.sum: $(FUNC_SDC) flow/floorplan.tcl flow/setup.tcl flow/settings.tcl flow/scan_swap.tcl FORCE
 	@$(content_sum)

@@ -238,7 +238,11 @@ endpoint_report "patched and legalized, wires estimated from placement" $reports
 # the paths through the patch are repaired by its own cells alone: every start cell is dont_touch, so
 # that only new cells are sized, swapped to a faster threshold or buffered. The margin is taken on
 # the placement's estimate, which read 7.6 ps optimistic against the routed base's extraction here.
-set functional_setup_margin 40.0
+# The new cells are sized for the revision's period (FUNCTIONAL_SIZING_PS), which runs on them too:
+# the margin at the base's period grows by the difference.
+set functional_setup_margin [expr {40.0 + $::core_period - $::env(FUNCTIONAL_SIZING_PS)}]
+puts [format "functional: new cells sized for %.1f ps, a setup margin of %.1f ps at %.1f ps" \
+  $::env(FUNCTIONAL_SIZING_PS) $functional_setup_margin $::core_period]
 set_dont_touch [get_cells *]
 unset_dont_touch [get_cells ${prefix}*]
 set_case_analysis 0 [get_ports scan_enable]

@@ -358,7 +358,8 @@ def remap(args, reference, cells, order, changed, new_points, resolved, patch_ne
         handle.write("set_driving_cell BUFx2_ASAP7_75t_L\nset_load 3.898\n")
     script = [f"read_liberty -ignore_miss_func {lib}" for lib in args.remap_liberty]
     script += [f"read_verilog {cone}", "hierarchy -top patch_cone", "flatten", "opt -purge",
-               "abc -D {:g} {} {} -constr {}".format(args.remap_delay,
+               "abc -D {:g} {}{} {} -constr {}".format(args.remap_delay,
+                                                       f'-script "+{args.remap_script}" ' if args.remap_script else "",
                                                        " ".join(f"-liberty {lib}" for lib in args.remap_liberty),
                                                        " ".join(f"-dont_use {cell}" for cell in args.remap_dont_use),
                                                        constr),
@@ -414,6 +415,8 @@ def main():
     parser.add_argument("--hold", nargs="*", default=[], help="PORT=0|1, held in both netlists (scan enable)")
     parser.add_argument("--remap-delay", type=float, default=None,
                         help="map the cone again with ABC for this delay target in ps")
+    parser.add_argument("--remap-script", default=None,
+                        help="ABC script for the new map, commands separated by ';' and arguments by ','; {D} gives the target as -D")
     parser.add_argument("--remap-liberty", nargs="*", default=[], help="Liberty of the cells that the new map may use")
     parser.add_argument("--remap-dont-use", nargs="*", default=[], help="cells that the new map must not use")
     parser.add_argument("--work", default="/tmp", help="folder for the new map's files")

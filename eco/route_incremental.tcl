@@ -1,4 +1,4 @@
-# One round of the functional pass's detailed route, in a session of its own (eco/route_rounds.sh
+# One round of an ECO pass's detailed route (the functional pass, the power recovery pass's size step), in a session of its own (eco/route_rounds.sh
 # runs the rounds). The placed database from eco/functional.tcl holds every unchanged net with its
 # wires and guides, and the touched nets with new guides and no wires; the router routes what has no
 # wires and may move any net that stands in its way, all of them checked against each other.
@@ -8,9 +8,12 @@
 # next round starts again from the placed database and routes the named nets from their guides too.
 source flow/setup.tcl
 
-set placed $build/eco/5_3_placed.odb
-set routed $build/eco/5_3_routed.odb
-set extra_file $build/eco/route_extra_nets.txt
+# ROUTE_STAGE names the pass's files: 5_3 for the functional pass, 5_5_power_size for the power
+# recovery pass's size step
+set stage $::env(ROUTE_STAGE)
+set placed $build/eco/${stage}_placed.odb
+set routed $build/eco/${stage}_routed.odb
+set extra_file $build/eco/${stage}_route_extra_nets.txt
 set round $::env(ROUTE_ROUND)
 set reports $build/reports
 
@@ -30,6 +33,59 @@ if {[file exists $extra_file]} {
   }
   close $handle
 }
+
+# The router's first iteration works in boxes of seven gcells from the grid's origin. A point of an
+# unchanged net's wire that lies on a box edge inside one of the net's own pins gives that pin to the
+# box beyond the edge too, and the router stops with DRT-1231 when none of the pin's access points
+# lies in that box. The base route leaves such points where its own first iteration split a net, so
+# those nets are routed again from their guides in the first round.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set box_x [expr {7 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
+set box_y [expr {7 * ([lindex $grid_y 1] - [lindex $grid_y 0])}]
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL" || [lsearch -exact $extra [$net getName]] >= 0} {
+    continue
+  }
+  set points {}
+  $path_iterator begin [$net getWire]
+  while {[$path_iterator getNextPath $path]} {
+    set point [odb::dbWirePath_point_get $path]
+    lappend points [list [$point getX] [$point getY] [odb::dbWirePath_layer_get $path]]
+    while {[$path_iterator getNextShape $shape]} {
+      set point [odb::dbWirePathShape_point_get $shape]
+      lappend points [list [$point getX] [$point getY] [odb::dbWirePathShape_layer_get $shape]]
+    }
+  }
+  set on_edge 0
+  foreach point [lsort -unique $points] {
+    lassign $point x y layer
+    if {($x - [lindex $grid_x 0]) % $box_x != 0 && ($y - [lindex $grid_y 0]) % $box_y != 0} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      # a macro pin has access points along its whole edge
+      if {![[[$iterm getInst] getMaster] isCore]} {
+        continue
+      }
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry pin_layer box
+        if {$pin_layer eq $layer && [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+          set on_edge 1
+          puts "route_incremental: [$net getName] has a wire point at ($x, $y) on [$layer getName] on a box edge inside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$on_edge} {
+    lappend extra [$net getName]
+  }
+}
+
 foreach name $extra {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -44,7 +100,7 @@ foreach name $extra {
 }
 puts "route_incremental: round $round, [llength $extra] unchanged nets routed again from their guides"
 
-set drc_report $reports/5_3_functional_route_drc.rpt
+set drc_report $reports/${stage}_route_drc.rpt
 file delete -force $drc_report
 set route_log ""
 if {[catch {tee -variable route_log [list detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1]} message]} {

@@ -1,13 +1,14 @@
 #!/bin/sh
-# The functional pass's detailed route: eco/route_incremental.tcl in a fresh session a round, until a
+# An ECO pass's detailed route: eco/route_incremental.tcl in a fresh session a round, until a
 # round routes (exit 0) or ROUTE_ROUNDS rounds have stopped at DRT-1231 (exit 3 names the net).
-# usage: eco/route_rounds.sh OPENROAD-COMMAND...   (environment: BUILD, ROUTE_ROUNDS, the flow's own)
+# usage: eco/route_rounds.sh OPENROAD-COMMAND...   (environment: BUILD, ROUTE_STAGE, ROUTE_ROUNDS, the flow's own)
 set -u
 rounds=${ROUTE_ROUNDS:-4}
-rm -f "$BUILD/eco/route_extra_nets.txt" "$BUILD/eco/5_3_routed.odb"
+stage=$ROUTE_STAGE
+rm -f "$BUILD/eco/${stage}_route_extra_nets.txt" "$BUILD/eco/${stage}_routed.odb"
 round=1
 while :; do
-  log=$BUILD/logs/5_3_functional_route_$round.log
+  log=$BUILD/logs/${stage}_route_$round.log
   ROUTE_ROUND=$round "$@" eco/route_incremental.tcl > "$log" 2>&1
   status=$?
   grep '^route_incremental:' "$log"

@@ -35,16 +35,17 @@ proc slack_summary {label} {
   return $figures
 }
 
-# the SLVT twin of an LVT data cell; registers and delay cells keep their masters
+# the next faster twin of a data cell, SLVT for LVT and LVT for an RVT cell that the power recovery
+# pass gave back; registers and delay cells keep their masters
 proc faster_master {inst} {
   set master [$inst getMaster]
   if {[$master isSequential] || [string match HB* [$master getName]]} {
     return ""
   }
-  if {![regexp {^(.*)_ASAP7_75t_L$} [$master getName] -> stem]} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> stem flavour]} {
     return ""
   }
-  set twin [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL]
+  set twin [[ord::get_db] findMaster ${stem}_ASAP7_75t_[dict get {L SL R L} $flavour]]
   if {$twin eq "NULL" || [pin_shapes $twin] ne [pin_shapes $master]} {
     return ""
   }

@@ -1,0 +1,4 @@
+include = "signoff/vps-eco.toml"
+name = "vps-eco-power-ss"
+[power]
+corner = "SS"

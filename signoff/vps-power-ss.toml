@@ -1,0 +1,4 @@
+include = "signoff/vps.toml"
+name = "vps-power-ss"
+[power]
+corner = "SS"
