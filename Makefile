@@ -125,17 +125,19 @@ $(BUILD)/5_4_setup_vt.odb: $(BUILD)/5_3_functional.odb $(BUILD)/stamps/functiona
 	  $(OPENROAD) eco/setup_vt.tcl > $(BUILD)/logs/5_4_setup_vt.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_4_setup_vt.log; exit 1)
 
 # the power recovery pass (eco/README.rst): smaller drives, then RVT twins, each change judged at the
-# revision's period with a setup band of 10 ps for the revision, 14 ps for the route's effect on
-# nearby nets (release 1.2) and 1 ps to spare; hold at the fast corner keeps 0.5 ps over release
-# 1.2's +5.8 ps less 1 ps
+# revision's period. The size step's setup band is 10 ps for the revision, 14 ps for its route's
+# effect on nearby nets (release 1.2) and 1 ps to spare; the Vt step, which no route follows, keeps
+# the revision's 10 ps and 5 ps to spare. Hold at the fast corner keeps 0.5 ps over release 1.2's
+# +5.8 ps less 1 ps.
 POWER_BAND_PS = 25.0
+POWER_VT_BAND_PS = 15.0
 # and at the base's own period, 1 ps over its limit of +20 ps
 POWER_BASE_BAND_PS = 21.0
 POWER_HOLD_FLOOR_PS = 5.3
 POWER_ROUTE_ROUNDS = 4
-POWER_SETTINGS = $(ECO_PERIOD_PS) $(POWER_BAND_PS) $(POWER_BASE_BAND_PS) $(POWER_HOLD_FLOOR_PS)
+POWER_SETTINGS = $(ECO_PERIOD_PS) $(POWER_BAND_PS) $(POWER_VT_BAND_PS) $(POWER_BASE_BAND_PS) $(POWER_HOLD_FLOOR_PS)
 power_step = env ECO_STAGE=$(1) POWER_STEP=$(2) ECO_START=$(3) ECO_SPEF=$(4) CLOCK_PERIOD_PS=$(ECO_PERIOD_PS) \
-  POWER_BAND_PS=$(POWER_BAND_PS) POWER_HOLD_FLOOR_PS=$(POWER_HOLD_FLOOR_PS) \
+  POWER_BAND_PS=$(5) POWER_HOLD_FLOOR_PS=$(POWER_HOLD_FLOOR_PS) \
   POWER_BASE_PERIOD_PS=$(CLOCK_PERIOD_PS) POWER_BASE_BAND_PS=$(POWER_BASE_BAND_PS) \
   /usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/$(1).time \
   $(OPENROAD) eco/power_recovery.tcl > $(BUILD)/logs/$(1).log 2>&1 || (tail -n 20 $(BUILD)/logs/$(1).log; exit 1)
@@ -143,7 +145,7 @@ power_step = env ECO_STAGE=$(1) POWER_STEP=$(2) ECO_START=$(3) ECO_SPEF=$(4) CLO
 power: $(BUILD)/5_6_power_vt.odb
 
 $(BUILD)/5_5_power_size.odb: $(BUILD)/5_4_setup_vt.odb $(BUILD)/stamps/power_size.sum
-	$(call power_step,5_5_power_size,size,$(BUILD)/5_4_setup_vt.odb,$(BUILD)/5_3_functional.spef)
+	$(call power_step,5_5_power_size,size,$(BUILD)/5_4_setup_vt.odb,$(BUILD)/5_3_functional.spef,$(POWER_BAND_PS))
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_5_power_size_route.time \
 	  env ROUTE_STAGE=5_5_power_size ROUTE_ROUNDS=$(POWER_ROUTE_ROUNDS) eco/route_rounds.sh $(OPENROAD)
 	env ROUTE_STAGE=5_5_power_size FILLER_PREFIX=POWER_FILLER_ \
@@ -151,7 +153,7 @@ $(BUILD)/5_5_power_size.odb: $(BUILD)/5_4_setup_vt.odb $(BUILD)/stamps/power_siz
 	  $(OPENROAD) eco/route_finish.tcl > $(BUILD)/logs/5_5_power_size_finish.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_5_power_size_finish.log; exit 1)
 
 $(BUILD)/5_6_power_vt.odb: $(BUILD)/5_5_power_size.odb $(BUILD)/stamps/power_vt.sum
-	$(call power_step,5_6_power_vt,vt,$(BUILD)/5_5_power_size.odb,$(BUILD)/5_5_power_size.spef)
+	$(call power_step,5_6_power_vt,vt,$(BUILD)/5_5_power_size.odb,$(BUILD)/5_5_power_size.spef,$(POWER_VT_BAND_PS))
 
 $(BUILD)/6_final.odb: $(BUILD)/5_6_power_vt.odb $(BUILD)/stamps/final.sum
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/6_final.time \

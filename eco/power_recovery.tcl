@@ -303,7 +303,7 @@ foreach inst $cells {
 }
 puts "power_recovery: [llength $eligible] candidate cells have a $step option"
 set tiers {}
-foreach tier {400 300 200 150 100 75 60 50 40 35 30} {
+foreach tier {400 300 200 150 100 75 60 50 40 35 30 25 20} {
   if {$tier > $band} {
     lappend tiers $tier
   }
