@@ -381,18 +381,34 @@ for {set round 1} {$round <= 6} {incr round} {
     }
   }
   set hold_undone $undone
-  # electrical: a violating pin's cell, or its net's driver
+  # electrical: the driver of the violating pin's net, which a smaller drive or a slower threshold
+  # made weaker (a load's change moves its input capacitance by a few percent at most)
   foreach pin [concat [electrical_violators slew] [electrical_violators capacitance] [electrical_violators fanout]] {
     set iterm [sta::sta_to_db_pin [get_pins $pin]]
-    set suspects [list [[$iterm getInst] getName]]
-    if {[$iterm getNet] ne "NULL"} {
+    set suspects {}
+    if {[$iterm isOutputSignal]} {
+      lappend suspects [[$iterm getInst] getName]
+    } elseif {[$iterm getNet] ne "NULL"} {
       foreach other [[$iterm getNet] getITerms] {
-        lappend suspects [[$other getInst] getName]
+        if {[$other isOutputSignal]} {
+          lappend suspects [[$other getInst] getName]
+        }
       }
     }
-    foreach suspect $suspects {
-      incr undone [undo $suspect]
+    if {[llength $suspects] == 0} {
+      error "power_recovery: no driver found for the violating pin $pin"
     }
+    set count 0
+    foreach suspect $suspects {
+      incr count [undo $suspect]
+    }
+    # an unchanged driver: the changed loads of its net go back
+    if {$count == 0 && [$iterm getNet] ne "NULL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        incr count [undo [[$other getInst] getName]]
+      }
+    }
+    incr undone $count
   }
   set electrical_undone [expr {$undone - $hold_undone}]
   # setup: an endpoint under the band that the pass slowed

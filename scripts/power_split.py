@@ -117,9 +117,19 @@ def main():
     parser.add_argument("--instances", required=True, help="power/instances.tsv of a sign-off power run")
     parser.add_argument("--netlist", required=True, help="the final netlist that the run timed")
     parser.add_argument("--title", default="", help="a line that names the run and corner")
+    parser.add_argument("--kept", default=None,
+                        help="instances that the power recovery pass keeps out, with their kind (scripts/kept_out_list.tcl)")
     args = parser.parse_args()
 
     insts, ports_in, ports_out = read_netlist(args.netlist)
+    kept = {}
+    if args.kept:
+        for number, line in enumerate(open(args.kept), start=1):
+            fields = line.split()
+            if len(fields) != 2:
+                sys.exit(f"power_split: line {number} of {args.kept} is not an instance and a kind")
+            kept[fields[0]] = fields[1]
+    by_kept = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     label = units(insts, ports_in, ports_out)
     by_flavour = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     by_unit = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
@@ -147,6 +157,12 @@ def main():
             else:
                 unit = label.get(name, "unconnected")
             flavour_key = "fill and taps" if unit == "fill and taps" else FLAVOUR_NAME[flavour.group(1)]
+            if args.kept and unit != "fill and taps":
+                kept_key = kept.get(name, "candidate") + " " + FLAVOUR_NAME[flavour.group(1)]
+                row = by_kept[kept_key]
+                row[0] += 1
+                for i in range(4):
+                    row[i + 1] += values[i]
             for table, key in ((by_flavour, flavour_key), (by_unit, unit)):
                 row = table[key]
                 row[0] += 1
@@ -171,6 +187,9 @@ def main():
     table("flavour", by_flavour)
     print()
     table("unit", by_unit)
+    if args.kept:
+        print()
+        table("pass's share", by_kept)
 
 
 if __name__ == "__main__":
