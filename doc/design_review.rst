@@ -346,3 +346,95 @@ checked for their risks. Each row names the test or run that covers it.
      - low
      - The Interface Specification says that a rasterizer draws nothing for a marker.
      - every run compares marker copies with the model
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan of release 1.3 is a power recovery pass on the routed base and the 1,100 MHz revision's
+setup margin restored. Rows 28 to 32 are faults of its first form, each shown with a failing case,
+and the plan was changed for each; rows 33 to 37 are further risks of the job. Each row names the
+test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 28
+     - Recovery judged at the base's period spends the revision's margin: a path restored to
+       +10 ps at 909 ps has +38.5 ps at 937.5 ps, and a recovery floor of +20 ps there takes it
+       to -8.5 ps at 909 ps, which the revision's pass, swaps only, cannot take back within its
+       budget.
+     - high
+     - The pass's slack queries use the revision's constraints at 909 ps, with a band of +25 ps
+       for the size step (the revision's 10 ps, 14 ps for the route's effect, 1 ps to spare) and
+       +15 ps for the Vt step, which no route follows; a last timing at 937.5 ps undoes any
+       change on a path under +21 ps there.
+     - the revision's sign-off run on the recovered base, with its swap count beside release
+       1.2's (r18)
+   * - 29
+     - Swaps and buffer removals chosen by setup alone break hold: release 1.2 has +5.8 ps at FF
+       against a floor of +4.8 ps, and the RVT scan flop's hold requirement on its scan and
+       scan-enable inputs is up to about 5 ps larger than the LVT one's at the same slews.
+     - high
+     - Every change is undone if a hold endpoint at FF that it reaches, scan enable free, falls
+       below +5.3 ps and below its own start; the endpoints that a change reaches include those
+       whose nets it loads.
+     - hold at FF in both modes from the sign-off run; the pass's count of undone changes (r18)
+   * - 30
+     - Vt recovery judged on the old extraction, followed by the size step's route, loses slack
+       after the checks: r16's route moved 336 unchanged nets and cost nearby paths about 14 ps.
+     - medium
+     - Size recovery and its route first, extraction again, then Vt recovery on the new
+       extraction, then a last timing at both periods that undoes what fell under the band.
+     - the pass's stage reports before and after each step (r18)
+   * - 31
+     - Buffer removal takes the port buffers (one load each, no slew or capacitance need), which
+       changes pin loads and output drives that the model comparison does not read, and the scan
+       outputs are specified to leave through their port buffers.
+     - medium
+     - The cells between a port and its first or last register, those registers included, are
+       kept out of the pass, found by tracing the netlist from the ports.
+     - ``make views-diff`` against release 1.2: abstracts equal, model changes by port group
+       (r18)
+   * - 32
+     - A target on leakage at TT or on the block's power figure is decided by noise: the standard
+       cells leak some tens of microwatts at TT against 71.5 mW, four fifths of it macros.
+     - medium
+     - The targets are the standard cells' leakage and total power at SS 100 C with the sign-off
+       workload's activity; the block's power figure is reported only.
+     - ``make power-report`` on both final layouts, before (r17) and after (r18) the pass
+   * - 33
+     - Hold: an RVT register or a smaller load speeds no path up, but a smaller cell lowers the
+       load of its driver, so a hold path through that driver gets faster.
+     - high
+     - As item 29: the changed loads of a hold path's nets count as changes on the path.
+     - hold at FF in both modes, sign-off run (r18)
+   * - 34
+     - The revision's change budget counts against the base: a recovered base whose paths lost
+       margin would need more swaps, and the budget's constants were release 1.2's.
+     - medium
+     - The band keeps every changed path above +15 ps at 909 ps; ``signoff/vps-eco.toml`` counts
+       against the recovered base's own cell count and area.
+     - the revision's ``goals`` and its swap count beside release 1.2's 51 (r18)
+   * - 35
+     - IR drop: the pass changes no grid, but a resized cell could sit over a weaker part of it.
+     - low
+     - None needed: the pass lowers every cell's current; the drop is measured again.
+     - ``ir`` in both sign-off runs (r18)
+   * - 36
+     - Models that change at the ports: a pass that touched a port's first or last register, or
+       the logic between, would change the timing models and the SoC's budgets.
+     - medium
+     - Item 31's query keeps those cells out.
+     - ``make views-diff`` against release 1.2 (r18)
+   * - 37
+     - A slower cell on a path that a later ECO will need: an RVT cell on a path that a later
+       period takes under its target leaves the revision's pass one faster flavour short.
+     - medium
+     - The revision's pass swaps an RVT cell to LVT as well as an LVT cell to SLVT.
+     - the revision's swap list (r18)

@@ -1,21 +1,24 @@
 ECO passes
 ==========
 
-Two kinds of pass change a routed database here, each a script with its own stage database:
+Three kinds of pass change a routed database here, each a script with its own stage database:
 
 - the base's functional pass of release 1.2, which brings release 1.1's routed base to the changed
   RTL (exclusive scissor upper bounds, ID 0x5650_0002), and its threshold repair;
-- the 1,100 MHz revision's timing pass, which starts from the patched base.
+- the base's power recovery pass of release 1.3, which gives cells with slack to spare a smaller
+  drive and then the RVT threshold;
+- the 1,100 MHz revision's timing pass, which starts from the recovered base.
 
-``make final`` runs the first after the base's detailed route, and ``make eco-revision`` the second.
-No pass synthesizes, places or routes the block anew.
+``make final`` runs the first two after the base's detailed route, and ``make eco-revision`` the
+third. No pass synthesizes, places or routes the block anew.
 
 The functional pass
 -------------------
 
 Order: base routed database (``build/vps/5_route.odb``, release 1.1's RTL through the unchanged
-flow) → functional pass (``5_3_functional.odb``) → threshold repair (``5_4_setup_vt.odb``) → the
-base's final stage (``6_final.odb``, base 1.2) → the revision's pass on that final database.
+flow) → functional pass (``5_3_functional.odb``) → threshold repair (``5_4_setup_vt.odb``) → power
+recovery pass (``5_5_power_size.odb``, ``5_6_power_vt.odb``) → the base's final stage
+(``6_final.odb``) → the revision's pass on that final database.
 
 1. The reference. ``make reference`` synthesizes the changed RTL (``flow/rtl.f``) with the
    layout's own script, flow/synth.tcl, into ``build/vps-reference/1_synth.v``. It is the target of
@@ -37,26 +40,45 @@ base's final stage (``6_final.odb``, base 1.2) → the revision's pass on that f
 3. Mapping the cone for the layout. The reference was mapped for the whole block's period with no
    wires, and its cone carries ripple carry chains: copied as it was, the patch missed setup by up
    to 256 ps on the placement's wire estimate. ABC maps the cone again on its own for delay (target
-   150 ps, the synthesis's cells and exclusions), which left 13.8 ps to find.
+   150 ps, the synthesis's cells and exclusions). Since release 1.3 it first balances the cone's
+   logic for delay (``&b -d``, ``&syn2``, ``&b -d``, ``&dch -f``, then ``map``;
+   ``FUNCTIONAL_REMAP_SCRIPT``), which shortens the carry chains: ABC's own estimate of the cone
+   fell from 343 to 265 ps, for 298 cells in place of 238 and 32.1 um2 in place of 27.7. At the
+   changed register inputs, on the placement's estimate at 937.5 ps, the legalized patch went from
+   -13.8 ps (release 1.2) to +12.7 ps.
 4. Editing the database (eco/functional.tcl). The new cells and nets are created, each changed
    register input moves to its new net, and every base cell that then drives nothing is removed,
    back through the old cone. Each new cell starts at the mean position of the cells that share its
    nets and is legalized with every other cell locked; fillers leave for the legalization and come
    back, with their names and places, wherever no new cell lands. ``repair_timing`` then sizes the
    new cells alone (every base cell is ``dont_touch``; buffering, pin swaps and cloning are off,
-   since they would rewire base cells).
+   since they would rewire base cells). Since release 1.3 it sizes them for the revision's period
+   (``FUNCTIONAL_SIZING_PS``, 909 ps), which runs on the same cells: its margin at 937.5 ps is the
+   old 40 ps plus the 28.5 ps between the periods. The sizing took the changed inputs from +12.7 to
+   +19.9 ps on the estimate (release 1.2: -13.8 to -8.1 ps).
 5. Routing the touched nets (eco/route_rounds.sh, eco/route_incremental.tcl). The global router
    follows the edits from ``global_route -start_incremental``, after the fillers leave, to
    ``-end_incremental``, once the touched nets (nets of new or removed cells, the changed inputs and
    the reused nets) have lost their wires; it gives them new guides, and every other net keeps its
    wires and guides (``eco/5_3_placed.odb``). The detailed router then routes the nets without wires
    and checks every net against every other, moving unchanged nets where it must. In this kit's
-   router that route can stop with DRT-1231, a pin without an access point, on a net that the patch
-   did not touch (runs r04, r05 and r15). The round then names the pin's net and ends, and the next
-   round, in a fresh session from the placed database, routes that net again from its guides too;
-   eco/route_rounds.sh runs up to four rounds (``FUNCTIONAL_ROUTE_ROUNDS``), and a round that
-   leaves a router violation fails. eco/functional_finish.tcl fills the gaps with
-   ``FUNC_FILLER_`` cells, checks and extracts.
+   router that route stopped with DRT-1231, a pin without an access point, on a net that the patch
+   did not touch (runs r04, r05, r15 and r16: ``list_manager.head_first[11]_reg/SE`` on
+   ``net529``). The cause, as far as the router's logs and one edited database show it (run r17;
+   the router's source is not installed, so the box size is its documented default): the base
+   route left a point of that net's own wire exactly on the edge of one of the detailed router's
+   first-iteration boxes (seven gcells from the grid's origin), inside the SE pin. The box beyond the edge then takes the pin as one of its own, finds
+   none of the pin's access points inside, and stops; a full route never meets this, since its
+   first iteration starts with no wires. The pin keeps its 31 access points in the ECO database,
+   and fillers, neighbours, new cells and other nets' wires are the same around it as in the base
+   route. With that one wire point moved and nothing else changed, the first iteration ran past the point
+   where round 1 had stopped (that run was ended at 70% of the iteration, for memory). Each
+   round now routes again from its guides every unchanged net with a wire point on such a box edge
+   inside one of its own standard-cell pins (``net529`` alone on this patch), and a round that still
+   stops with DRT-1231 names the pin's net and ends; the next round, in a fresh session from the
+   placed database, routes that net again too. eco/route_rounds.sh runs up to four rounds
+   (``FUNCTIONAL_ROUTE_ROUNDS``), and a round that leaves a router violation fails.
+   eco/functional_finish.tcl fills the gaps with ``FUNC_FILLER_`` cells, checks and extracts.
 6. Threshold repair (eco/setup_vt.tcl with ``SETUP_TARGET_PS=21.0``). The endpoints that the patch
    took below 21.0 ps of setup slack at the slow corner, 0.7 ps under release 1.1's worst, get LVT
    cells of their paths swapped for SLVT twins of the same footprint, as in the revision's pass.

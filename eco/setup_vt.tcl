@@ -19,6 +19,7 @@ set block [ord::get_db_block]
 set setup_target [expr {[info exists ::env(SETUP_TARGET_PS)] ? $::env(SETUP_TARGET_PS) : 10.0}]
 set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "1_setup_vt"}]
 set hold_floor 15.0
+set swap_registers [expr {[info exists ::env(SETUP_VT_REGISTERS)] && $::env(SETUP_VT_REGISTERS)}]
 set rounds 4
 
 proc worst {corner kind} {
@@ -37,9 +38,9 @@ proc slack_summary {label} {
 
 # the next faster twin of a data cell, SLVT for LVT and LVT for an RVT cell that the power recovery
 # pass gave back; registers and delay cells keep their masters
-proc faster_master {inst} {
+proc faster_master {inst registers} {
   set master [$inst getMaster]
-  if {[$master isSequential] || [string match HB* [$master getName]]} {
+  if {([$master isSequential] && !$registers) || [string match HB* [$master getName]] || [string match ICG* [$master getName]]} {
     return ""
   }
   if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> stem flavour]} {
@@ -107,20 +108,27 @@ for {set round 1} {$round <= $rounds} {incr round} {
   foreach endpoint $endpoints {
     while {[get_property $endpoint slack_max] < $setup_target} {
       set progress 0
-      foreach inst [path_cells $endpoint] {
-        set name [$inst getName]
-        if {[dict exists $swapped $name] || [dict exists $kept $name]} {
-          continue
+      # logic cells first; the path's registers only when SETUP_VT_REGISTERS is 1 and no logic cell
+      # is left
+      foreach registers [expr {$swap_registers ? {0 1} : {0}}] {
+        foreach inst [path_cells $endpoint] {
+          set name [$inst getName]
+          if {[dict exists $swapped $name] || [dict exists $kept $name]} {
+            continue
+          }
+          set twin [faster_master $inst $registers]
+          if {$twin eq ""} {
+            continue
+          }
+          dict set swapped $name [[$inst getMaster] getName]
+          swap_master $inst $twin
+          incr count
+          set progress 1
+          break
         }
-        set twin [faster_master $inst]
-        if {$twin eq ""} {
-          continue
+        if {$progress} {
+          break
         }
-        dict set swapped $name [[$inst getMaster] getName]
-        swap_master $inst $twin
-        incr count
-        set progress 1
-        break
       }
       if {!$progress} {
         puts [format "eco: %s stays at %.1f ps with no cell left to swap" [get_full_name $endpoint] [get_property $endpoint slack_max]]
