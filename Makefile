@@ -264,6 +264,7 @@ test-own-checks:
 	tests/clock_skew_bad.sh $(BUILD)/3_place.odb $(BUILD)/4_cts.odb
 	$(MAKE) check-floorplan-wire-bad
 	tests/eco_unchanged_bad.sh $(SIGNOFF_DB)
+	tests/power_split_bad.sh
 
 # the workload with one re-projection lane, a parameter that the sign-off bench does not set
 bench-lanes1:
@@ -290,6 +291,7 @@ ci:
 	signoff run signoff/vps.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(THREADS)
 	$(MAKE) bench-lanes1
 	$(MAKE) bench-probe
+	tests/power_split_bad.sh
 	$(MAKE) place
 	$(MAKE) check-floorplan check-floorplan-bad check-floorplan-crossing-bad test-flow-checks
 	signoff run signoff/vps.toml --early $(BUILD)/3_place.odb --out build/signoff/ci-early -j $(THREADS)

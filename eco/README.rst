@@ -126,6 +126,59 @@ between routed and held nets, since the router applies those rules only among or
 (r15 record). Routing in the database, as above, leaves none (r16).
 
 
+The power recovery pass
+-----------------------
+
+Release 1.3 gives back power on the base's routed database, after the functional pass and its
+threshold repair and before the base's final stage, in two steps of eco/power_recovery.tcl, each a
+session with its own stage database. The revision's pass then runs on the recovered base.
+
+1. Which cells. The clock network (traced from each clock's source port through buffers,
+   inverters, delay cells and clock gates), clock gates, delay cells, ties and macros keep their
+   masters, and so do the cells between each port and its first or last register, those registers
+   included, traced through the netlist from the ports (clock ports and ``scan_enable``, whose
+   first registers are every register of the block, aside). The port cones stay as released so
+   that pin loads, output drives, the abstracts and the timing models stay too; the scan outputs
+   keep their port buffers. The queries are in eco/power_common.tcl; no cell is named.
+2. How a change is judged. Every query runs with the revision's constraints, 909 ps, since the
+   revision's pass can only swap cells back within its budget. A change stands only if every path
+   through the cell keeps the band at the slow corner with scan enable at 0. The size step's band
+   is +25 ps: the revision's +10 ps, the 14 ps that release 1.2's route took from paths near the
+   patch, and 1 ps to spare. The Vt step's is +15 ps: no route follows it, and the final stage only
+   extracts the same wires again; 5 ps stay to spare. The histogram of run r17 puts 2,358 cells of
+   release 1.2's base under +20 ps at 909 ps and 4,412 under +30 ps; those keep their masters.
+3. Tiers. Timing the block again after each change is slow here (a first form, one change at a
+   time, had not finished 1,095 candidates after four minutes), so the pass changes cells in
+   tiers of slack (400, 300, 200, 150, 100, 75, 60, 50, 40, 35, 30, 25 and 20 ps,
+   down to the band): a tier changes every cell whose worst path has the tier's slack, times the
+   block once, and each path now under the band gives back every other change of that tier on it,
+   until no path is under it. The changes on a path are the path's own cells and the drivers of
+   their other inputs, since OpenSTA carries the slowest input transition of a cell to its output.
+   A cell whose change went back may take its next option at a lower tier.
+4. Checks after the tiers, repeated until nothing more is undone:
+
+   - hold at the fast corner with scan enable free, which covers the shift mode's paths: a
+     change goes back if an endpoint that it reaches falls below +5.3 ps (release 1.2's +5.8 ps
+     less 1 ps, and 0.5 ps to spare) and below its own start; the changes that a hold path reaches
+     include the changed loads of its nets, whose smaller input capacitance speeds the path up;
+   - slew, capacitance and fanout: the change of a violating net's driver goes back;
+   - setup: a path under the band gives back every change on it.
+
+   Then the base's own period, 937.5 ps: a change on a path under +21 ps there goes back.
+5. Size step (``5_5_power_size``). Smaller drives of the same family and threshold that the flow
+   may use (no ``*xp*`` or ``*x1p*`` cell), no wider than the old cell, at the old origin; smallest
+   first. XNOR2x2 and XOR2x2 stay, since their x1 forms are wider. The fillers leave before
+   ``global_route -start_incremental``; the resized cells' nets lose their wires and get new guides
+   at ``-end_incremental`` (``eco/5_5_power_size_placed.odb``); eco/route_rounds.sh routes them
+   as in the functional pass, and eco/route_finish.tcl fills the gaps with ``POWER_FILLER_`` cells,
+   checks and extracts.
+6. Vt step (``5_6_power_vt``), on the size step's extraction. Each LVT cell may take its RVT twin,
+   and each SLVT cell its RVT or else its LVT twin, registers included; a twin must have the same
+   footprint and pin shapes, so no net or wire changes.
+
+Buffers are made smaller but none is taken out: OpenROAD's ``remove_buffers`` joins two nets, and
+the pass can neither judge a removal before it is made nor undo one in its timing loop.
+
 The revision's pass, ``setup_vt``
 ---------------------------------
 
