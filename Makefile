@@ -165,6 +165,9 @@ $(BUILD)/6_final.odb: $(BUILD)/5_6_power_vt.odb $(BUILD)/stamps/final.sum
 # the 1,100 MHz revision: timing eco passes on the base's routed database, into a build folder of its own
 ECO_PERIOD_PS = 909.0
 ECO_PASSES = setup_vt
+# every endpoint to 10 ps at the slow corner, and 1 ps for the difference between the pass's timing
+# and the sign-off command's
+ECO_SETUP_TARGET_PS = 11.0
 ECO_LAST = $(ECO_BUILD)/1_setup_vt.odb
 .PHONY: eco-revision
 eco-revision: $(ECO_BUILD)/6_final.odb
@@ -172,7 +175,7 @@ eco-revision: $(ECO_BUILD)/6_final.odb
 $(ECO_BUILD)/1_setup_vt.odb: $(BUILD)/6_final.odb $(ECO_BUILD)/stamps/setup_vt.sum
 	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(ECO_BUILD)/logs/1_setup_vt.time \
-	  env ECO_START=$(BUILD)/6_final.odb ECO_BUILD=$(ECO_BUILD) CLOCK_PERIOD_PS=$(ECO_PERIOD_PS) \
+	  env ECO_START=$(BUILD)/6_final.odb ECO_BUILD=$(ECO_BUILD) CLOCK_PERIOD_PS=$(ECO_PERIOD_PS) SETUP_TARGET_PS=$(ECO_SETUP_TARGET_PS) \
 	  $(OPENROAD) eco/setup_vt.tcl > $(ECO_BUILD)/logs/1_setup_vt.log 2>&1 || (tail -n 20 $(ECO_BUILD)/logs/1_setup_vt.log; exit 1)
 
 $(ECO_BUILD)/6_final.odb: $(ECO_LAST) $(ECO_BUILD)/stamps/final.sum
@@ -473,7 +476,7 @@ $(BUILD)/stamps/route.sum: flow/route.tcl $(STAGE_SCRIPTS) FORCE
 $(BUILD)/stamps/final.sum: flow/final.tcl flow/stream.py flow/layout_image.py $(STAGE_SCRIPTS) FORCE
 	@$(content_sum)
 
-ECO_SETTINGS = $(SETTINGS) $(ECO_PERIOD_PS) $(ECO_PASSES)
+ECO_SETTINGS = $(SETTINGS) $(ECO_PERIOD_PS) $(ECO_PASSES) $(ECO_SETUP_TARGET_PS)
 $(ECO_BUILD)/stamps/setup_vt.sum: eco/setup_vt.tcl $(STAGE_SCRIPTS) FORCE
 	@mkdir -p $(@D); { echo '$(ECO_SETTINGS)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
