@@ -15,8 +15,8 @@ synth = "$reference/1_synth.v"
 odb = "$eco_build/6_final.odb"
 gds = "$eco_build/6_final.gds"
 
-# the 1,100 MHz revision: timing eco passes on the patched base's final database, which the functional
-# pass made from release 1.1's routed base
+# the 1,100 MHz revision: timing eco passes on the base's final database, which the functional pass
+# made from release 1.1's routed base and the power recovery pass then recovered
 [frozen]
 start = "$build/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
@@ -26,16 +26,16 @@ layers = ["M8", "M9"]
 figure = "period_ns"
 max = 0.909
 
-# change budget against the patched base's record (release 1.2, run r16): 51,317 standard cells,
-# 7,377.9903 um2 of cell area
+# change budget against the recovered base's own figures (release 1.3, the sign-off command's
+# placement check on the base): 51,377 standard cells, 7,293.5138 um2 of cell area
 [[goal]]
 figure = "eco_touched_pct"
-value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 51317"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 51377"
 max = 5.0
 
 [[goal]]
 figure = "eco_area_added_pct"
-value = "100.0 * (cell_area_um2 - 7377.9903) / 7377.9903"
+value = "100.0 * (cell_area_um2 - 7293.5138) / 7293.5138"
 max = 2.0
 
 [[mode]]
