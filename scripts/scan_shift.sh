@@ -21,8 +21,14 @@ fi
 grep "scan_shift:" "$work/database.log"
 netlist=${SCAN_NETLIST:-$work/netlist.v}
 
-# kit models read where they lie
-if ! iverilog -g2012 -s scan_shift_tb -o "$work/simulation" "$work/cells.v" "$models"/asap7sc7p5t_*_RVT_TT_*.v \
+# the kit's models, copied at run time with their module names given a suffix, so that every cell of
+# the netlist, RVT ones too, is a wrapper of its own name around the kit's model
+mkdir -p "$work/kit"
+rm -f "$work"/kit/*.v
+for file in "$models"/asap7sc7p5t_*_RVT_TT_*.v; do
+  sed -E 's/(\w+_ASAP7_75t_R)\b/\1_kit/g' "$file" > "$work/kit/$(basename "$file")"
+done
+if ! iverilog -g2012 -s scan_shift_tb -o "$work/simulation" "$work/cells.v" "$work"/kit/asap7sc7p5t_*_RVT_TT_*.v \
   "$netlist" scripts/scan_shift_tb.sv > "$work/compile.log" 2>&1; then
   grep -v "sorry: ifnone" "$work/compile.log" | tail -n 20
   echo "scan_shift: FAIL the netlist $netlist does not compile"

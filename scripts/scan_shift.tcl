@@ -104,12 +104,6 @@ dict for {name master} $used {
   if {$kind eq "other"} {
     error "scan_shift: no model for cell $name"
   }
-  if {[regexp {_ASAP7_75t_R$} $name]} {
-    if {$kind eq "flop"} {
-      error "scan_shift: flop $name has the kit model's own name, so it can't take the output delay"
-    }
-    continue
-  }
   puts $cells "module $name ([join $ports {, }]);"
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ni {POWER GROUND}} {
@@ -130,7 +124,8 @@ dict for {name master} $used {
       lappend connections ".$port\($port\)"
     }
   }
-  regsub {_ASAP7_75t_(L|SL)$} $name {_ASAP7_75t_R} model
+  # the kit's model of the cell's function, under the suffix that scripts/scan_shift.sh gives it
+  regsub {_ASAP7_75t_(R|L|SL)$} $name {_ASAP7_75t_R_kit} model
   puts $cells "  $model kit ([join $connections {, }]);"
   puts $cells "endmodule"
 }
