@@ -12,7 +12,7 @@ Revisions
 =========
 
 Two revisions are delivered, with the same function, ports, outline, pins, supply pins, grid and
-clock tree. They differ only in the threshold voltage of 51 cells.
+clock tree. They differ only in the threshold voltage of 105 cells.
 
 ============  ============  =================================================================
 revision      ``core_clk``  made by
@@ -23,12 +23,44 @@ revision      ``core_clk``  made by
 ============  ============  =================================================================
 
 The 1,100 MHz revision exists because the LPDDR5X-8800 parts that ship with its stepping need
-the faster clock. In release 1.2 its pass swapped 51 LVT cells on the slowest paths for SLVT
-cells of the same footprint, which took setup at 909 ps from -7.4 ps to +1.2 ps at the slow
-corner (release 1.1: 42 cells, -6.8 to +10.4 ps). The worst path after the pass, into the
-scissor's upper bound of lane 0, has no LVT cell left to swap. No cell was added, moved or
-resized otherwise, no wire changed, and hold is as in the base. The
-record of the pass is kept with the ECO scripts and in the run records.
+the faster clock. In release 1.3 its pass swapped 105 cells on the slowest paths for faster
+twins of the same footprint (LVT for SLVT, or RVT for LVT), which took setup at 909 ps from -7.4 ps
+to +11.0 ps at the slow corner (release 1.2: 51 cells, -7.4 to +1.2 ps). No cell was added, moved
+or resized otherwise, no wire changed, and hold is as in the base. The record of the pass is kept
+with the ECO scripts and in the run records.
+
+Changes for the SoC in release 1.3
+==================================
+
+Function, ports, pins, the abstract and the ID (0x5650_0002) are as in release 1.2. The base's
+routed layout went through a power recovery pass: 779 cells were made smaller and 26,974 took a
+slower, lower-leakage threshold (RVT), on paths with slack to spare at 909 ps. The clock network
+and every cell between a port and its first or last register kept their masters, so pin loads,
+output drives and the port paths are as released, apart from the change below.
+
+The functional pass now maps its cone again after balancing it for delay, and the ID read's
+logic behind the AXI address inputs is part of that cone. The timing models changed there; at SS,
+in ps, for both revisions:
+
+=====================================  ===========  ===========  ==========================
+arc                                    release 1.2  release 1.3  change
+=====================================  ===========  ===========  ==========================
+setup, ``axi_araddr[3]`` fall          323.5        300.2        -23.3, the worst setup arc
+setup, ``axi_araddr[2]`` rise          295.6        271.3        -24.3
+hold, ``axi_araddr[4]`` fall           159.1        186.5        +27.4
+hold, the worst arc (``axi_aresetn``)  290.2        289.3        -0.9
+every other port group                                           within 5.6 (setup, hold),
+                                                                 8.2 (AXI outputs' c2o)
+=====================================  ===========  ===========  ==========================
+
+The setup arcs give back most of what release 1.2 added. The hold requirement of
+``axi_araddr[4]`` grew by 27.4 ps; it stays below the block's worst hold requirement
+(``axi_aresetn``, 289.3 ps), so the largest hold that the AXI interface needs at the block's pins
+is unchanged. The input budgets under Port timing are
+unchanged, and the block meets them.
+
+The block's power changed as under Power below. Hold inside the block rose from +5.8 to +10.6 ps at
+the fast corner.
 
 Changes for the SoC in release 1.2
 ==================================
@@ -88,14 +120,15 @@ the two clocks related and never declare them asynchronous.
 
 Both revisions have the same trees. The table gives the latest arrival of the rising edge at the
 clock pins, from the block's clock pin, without derates or a driver on the pin, as ``make views``
-reports it for the base in release 1.2 (run r16; within 1.5 ps of release 1.1's).
+reports it for the base in release 1.3 (run r18; within 1.2 ps of release 1.2's, whose trees have
+the same cells: 4,478 registers now have the RVT twin, with a slightly smaller clock pin).
 
 =========  =========================  =========================  =========================
 corner     ``core_clk``, 6,908        ``axi_aclk``, 352          ``core_clk``, 12 macros
            registers                  registers
 =========  =========================  =========================  =========================
-SS         224 to 314 ps, mean 279    314 to 334 ps, mean 324    288 to 329 ps, mean 306
-TT         168 to 244 ps, mean 211    238 to 250 ps, mean 243    218 to 255 ps, mean 234
+SS         224 to 313 ps, mean 279    312 to 334 ps, mean 323    287 to 330 ps, mean 306
+TT         168 to 245 ps, mean 212    237 to 250 ps, mean 242    218 to 256 ps, mean 234
 FF         136 to 205 ps, mean 173    194 to 203 ps, mean 197    178 to 214 ps, mean 193
 =========  =========================  =========================  =========================
 
@@ -198,6 +231,30 @@ chain  clock         flops
 The scan flops have an inverted output only, so the data is inverted at every flop along a
 chain, and the test patterns must allow for it. The clock gates are enabled by ``scan_enable``,
 so every flop shifts in ``shift`` mode.
+
+Power
+=====
+
+The block's power in the sign-off workload (the sustained run of the testbench at each revision's
+period), from the sign-off command's power check on the final netlist with extracted parasitics,
+run r18. The macros' figure is their Liberty power plus the specification's 3 mW for each store
+macro and 1.2 mW for each list macro, which double-counts part of it; the standard cells' figures
+leave the macros out. In mW:
+
+=========================================  ============  ============  ============  ============
+figure                                     ``vps`` TT    ``vps`` SS    ``vps-eco``   ``vps-eco``
+                                                                       TT            SS
+=========================================  ============  ============  ============  ============
+block (``power_mw``)                       71.18         68.62         72.72         70.07
+macros                                     56.27         56.27         57.35         57.35
+standard cells, total                      14.91         12.35         15.37         12.72
+standard cells, leakage                    0.042         0.395         0.043         0.401
+of it clock network                        5.23          4.29          5.39          4.42
+=========================================  ============  ============  ============  ============
+
+TT is 0.7 V and 25 C, SS 0.63 V and 100 C. The standard cells' leakage at SS 100 C is 0.395 mW in
+the base and 0.401 mW in the revision (release 1.2: 0.789 and 0.792 mW). The static drop at the TT
+power is 1.45% (base) and 1.49% (revision) of the 0.7 V rail.
 
 Physical
 ========
@@ -304,7 +361,7 @@ every side, connects every signal pin to a port on the die edge and routes those
 with the OpenROAD global and detailed routers, together with a Pad grid that connects to the M9
 straps. The test requires no violation from the router, every net routed in one piece from its
 port onto the block's pin, no wire within the clearance of a block obstruction, and Pad vias onto
-both supplies' straps. In run r16 (release 1.2) both revisions passed: all 1,161 signal nets routed in one
+both supplies' straps. In run r18 (release 1.3) both revisions passed: all 1,161 signal nets routed in one
 piece with no violation and clear of every obstruction, with 126 vias from Pad onto the seven M9
 straps of each supply. The abstract of release 1.0, whose obstructions covered its pins and
 straps, fails the test on every net and every via, although the router itself accepts those
@@ -357,25 +414,25 @@ the clock edge at the clock pin, and the latest and earliest clock-to-output at 
 port or arc on one side only, or a difference over the tolerance, fails. The tolerance is 0.01 ps
 on setup and hold, which are single values in the models, and 2 ps on clock-to-output, since the
 model writer takes each output driver's load as lumped, which is up to 1.84 ps off the netlist
-with its parasitics at SS. In run r16 (release 1.2) the models of both revisions passed at every
-corner, with the same largest differences, model less netlist, in ps.
+with its parasitics at SS. In run r18 (release 1.3) the models of both revisions passed at every
+corner; the base's largest differences, model less netlist, in ps:
 
 =======  ========  ========  ======================  ========================
 corner   setup     hold      latest clock-to-output  earliest clock-to-output
 =======  ========  ========  ======================  ========================
-SS       -0.0006   -0.0001   -1.84                   -1.84
-TT       +0.0005   +0.0001   -1.66                   -1.65
-FF       +0.0009   +0.0000   -1.61                   -1.60
+SS       -0.0007   +0.0001   -1.84                   -1.84
+TT       +0.0009   -0.0001   -1.65                   -1.64
+FF       +0.0011   +0.0001   -1.60                   -1.56
 =======  ========  ========  ======================  ========================
 
 Each corner compared 375 setup and 375 hold arcs and 692 outputs, both transitions. The largest
-changes by the derates among all port arcs are +45.0 ps of setup (``axi_araddr[3]``), +25.2 ps
+changes by the derates among all port arcs are +44.1 ps of setup (``axi_araddr[3]``), +25.2 ps
 of hold (``axi_awaddr[9]``) and -32.7 ps of earliest clock-to-output (``scan_out[9]``) at SS, and
-+33.0 ps of setup and +18.7 ps of hold at TT, +26.2 and +15.0 ps at FF. ``make models-compare-bad`` shows the comparison failing on
++32.2 ps of setup and +18.7 ps of hold at TT, +25.6 and +15.0 ps at FF. ``make models-compare-bad`` shows the comparison failing on
 models with one arc changed or left out.
 
 For hold inside the block with the SoC's clock tree, flat timing with the netlist and its
-parasitics is the reference, because the block's sign-off leaves 5.8 ps of hold at FF.
+parasitics is the reference, because the block's sign-off leaves 10.6 ps of hold at FF.
 
 Parasitics
 ----------

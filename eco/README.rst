@@ -179,42 +179,80 @@ session with its own stage database. The revision's pass then runs on the recove
 Buffers are made smaller but none is taken out: OpenROAD's ``remove_buffers`` joins two nets, and
 the pass can neither judge a removal before it is made nor undo one in its timing loop.
 
+Figures of the pass in release 1.3's build (run r18; slack in ps at SS, power in uW at SS 100 C
+with the sign-off workload, from ``make power-report`` and the same check on the size step's
+database):
+
+==========================================  =====================================================
+figure                                      value
+==========================================  =====================================================
+candidates, kept out                        39,604; 6,970 (1,797 clock network, 5,173 port cones)
+size step                                   779 cells resized (751 buffers, 16 inverters, 10
+                                            others), 33 undone for slew; cell area 7,369.78 to
+                                            7,280.87 um2
+nets routed                                 1,130, one round, 0 router violations, 32 min on
+                                            eight threads (a full detailed route: 40 min, r14)
+Vt step                                     26,974 cells to slower twins (25,763 LVT to RVT,
+                                            1,026 SLVT to RVT, 185 SLVT to LVT; 4,478 registers);
+                                            508 undone for slew, none for hold or setup
+setup at 909 ps (own)                       -6.4 before; -8.4 after the size step's route;
+                                            -7.4 after the Vt step
+setup at 937.5 ps                           +21.1 (sign-off, base); release 1.2: +21.1
+hold at FF                                  +6.0 before; +10.6 after (sign-off, both modes)
+standard cells' leakage, SS                 788.67 (release 1.2); 755.21 after the size step;
+                                            395.38 after the Vt step (50.1%)
+standard cells' total power, SS             13,135.8 (release 1.2); 13,090.6 after the size step;
+                                            12,346.4 after the Vt step (-6.0%)
+the same at TT, leakage and total           89.62 and 15,250.1; 86.51 and 15,228.5; 42.41 and
+                                            14,911.5
+run time, eight threads                     6 min to choose and 32 to route the size step, 1.5
+                                            to fill and extract, 7.5 for the Vt step
+==========================================  =====================================================
+
+By unit, the base's standard-cell leakage at SS fell from 204.4 to 45.3 uW in the list manager,
+from 167.1 and 153.7 to 89.5 and 92.2 uW in the two lanes, and from 81.6 to 35.9 uW in the top
+level's registers; the clock tree (64.2 uW) and the port cells (7.5 uW) kept theirs. The slack
+histogram after the pass is in the r18 record. The pass's lists of changes are written to
+``build/vps/reports/5_5_power_size.changes`` and ``5_6_power_vt.changes``, its figures to
+``5_5_power_size.rpt`` and ``5_6_power_vt.rpt``.
+
 The revision's pass, ``setup_vt``
 ---------------------------------
 
-Timed at 909 ps on its own extracted parasitics, the base misses setup by up to 6.8 ps on 8
-endpoints, and 41 endpoints are within 10 ps. They are all one path class, the constant adders
-of the re-projection lanes (``lanes[n].lane_unit.edges[n].constant_adder.first``). Each path
-starts at a shift register (``x_shifts_1`` or ``y_shifts_1``) that drives 38 to 50 adder inputs
-through one buffer and about 90 ps of wire, and then runs through some 20 cells of the adder.
+Timed at 909 ps on its own extracted parasitics, release 1.3's recovered base misses setup by up
+to 7.4 ps on 6 endpoints, and 40 endpoints are under 11 ps. Of the 36 under 10 ps, 31 are the
+constant adders of the re-projection lanes (``lanes[n].lane_unit.edges[n].constant_adder.first``),
+whose paths start at a shift register (``x_shifts_1`` or ``y_shifts_1``) that drives 38 to 50
+adder inputs through one buffer and about 90 ps of wire and then run through some 20 cells of the
+adder; two are the scissor's upper bounds (``copy_2``) behind the functional pass's cone (-4.6 ps
+at worst, against -5.9 ps in release 1.2); one each is a list macro's address, a seam limit and a
+carry register (``make slack-histograms``). The power recovery pass left their paths as they
+were, since their slack is under its band.
 
-The pass swaps LVT cells on those paths for their SLVT twins, slowest cell first, until every
-endpoint has 10 ps of setup slack at the slow corner. A twin is taken only if its footprint and
-pin shapes equal the old master's, so no net or wire changes and the base's extraction stays
-valid during the pass. Registers, clock cells and delay cells keep their masters. After each
+The pass swaps cells on those paths for their next faster twin, SLVT for LVT and LVT for RVT,
+slowest cell first, until every endpoint has 11 ps of setup slack at the slow corner
+(``ECO_SETUP_TARGET_PS``: the specification's 10 ps and 1 ps for the difference between the pass's
+timing and the sign-off command's). A twin is taken only if its footprint and pin shapes equal the
+old master's, so no net or wire changes and the base's extraction stays valid during the pass.
+Registers, clock cells and delay cells keep their masters (``SETUP_VT_REGISTERS=1`` would let a
+path's launch register swap once no logic cell is left; release 1.3 does not set it). After each
 round, an endpoint whose hold slack falls below 15 ps and below its own value in the base gets
 the swapped cells of its hold path back. No cell was moved, resized or added, so the pass has no
 placement or routing step, and the base's wiring stands unchanged.
 
 ================================  ==================  ==================
-figure (sign-off, 909 ps)         base                after pass 1
+figure (909 ps)                   recovered base      after the pass
 ================================  ==================  ==================
-setup, func, SS                   -6.8 ps, 8 ends     +10.4 ps
-setup, func, TT                   +140.0 ps           +140.0 ps
-setup, func, FF                   +202.3 ps           +202.3 ps
-hold, func, SS / TT / FF          +13.8 / +13.9 /     unchanged
-                                  +6.3 ps
-setup, shift, SS                  +4,991.6 ps         unchanged
-hold, shift, SS / TT / FF         +23.6 / +13.9 /     unchanged
-                                  +6.3 ps
-Vt swaps (LVT to SLVT)                                42
+setup, func, SS (own)             -7.4 ps, 6 ends     +11.0 ps
+setup, func, SS (sign-off)                            +11.0 ps
+hold, FF (sign-off)               +10.6 ps            +10.6 ps
+swaps                                                 105 (release 1.2: 51)
 sizes, buffers, moves                                 0
-cells touched                                         42 of 51,182 (0.08%)
+cells touched                                         105 of 51,377 (0.20%)
 cell area added                                       0 um2
-SLVT share                        3.5%                3.6%
+SLVT share                        1.3%                1.4%
 ================================  ==================  ==================
 
-The figures come from the sign-off command in run r11 (r11 record), which ran the pass on r09's
-routed database. Release run r13, which rebuilt the base from a clean clone, gave the same swaps
-and figures (r13 record). The swap list is written to
-``build/vps-eco/reports/1_setup_vt.swaps``.
+The figures come from run r18 (r18 record). In release 1.2 (r16) the pass stopped at +1.2 ps,
+with no LVT cell left on the scissor's path; release 1.1 (r11, r13) reached +10.4 ps with 42
+swaps. The swap list is written to ``build/vps-eco/reports/1_setup_vt.swaps``.

@@ -1,5 +1,5 @@
 r17: release 1.2's power and slack, measured before the power recovery pass
-=========================================================================
+===========================================================================
 
 r17 measures release 1.2's layouts (r16's clean build of c37a9ed, both revisions) as the start of
 release 1.3: the figures that the power recovery pass's guard band and targets are judged against.
@@ -20,18 +20,18 @@ The sign-off command's power figures
 
 In mW, the workload of each configuration (the base at 937.5 ps, the revision at 909 ps).
 
-=====================  =========  =========  =========  ==========
-figure                 base TT    base SS    rev. TT    rev. SS
-=====================  =========  =========  =========  ==========
-power_mw               71.524     69.407     73.067     70.867
-internal_power_mw      44.374     42.710     45.740     44.026
-switching_power_mw     5.713      4.561      5.889      4.701
-leakage_power_mw       1.636      2.335      1.637      2.339
-clock_power_mw         5.245      4.301      5.406      4.432
-sequential_power_mw    5.776      4.896      5.953      5.041
-combinational_power_mw 4.229      3.939      4.359      4.049
-macro_power_mw         56.274     56.271     57.348     57.345
-=====================  =========  =========  =========  ==========
+======================  =========  =========  =========  ==========
+figure                  base TT    base SS    rev. TT    rev. SS
+======================  =========  =========  =========  ==========
+power_mw                71.524     69.407     73.067     70.867
+internal_power_mw       44.374     42.710     45.740     44.026
+switching_power_mw      5.713      4.561      5.889      4.701
+leakage_power_mw        1.636      2.335      1.637      2.339
+clock_power_mw          5.245      4.301      5.406      4.432
+sequential_power_mw     5.776      4.896      5.953      5.041
+combinational_power_mw  4.229      3.939      4.359      4.049
+macro_power_mw          56.274     56.271     57.348     57.345
+======================  =========  =========  =========  ==========
 
 The macros' figure includes ``power.macro_mw`` of the locked limits (3.0 and 1.2 mW a macro), so
 ``power_mw`` is four fifths macros. ``leakage_power_mw`` includes the macros' Liberty leakage
@@ -141,7 +141,13 @@ Vt step alone, tiers, every       25,664       420.6        12,405.2     -6.7
 change on a failing path undone
 Vt step alone, tiers, every       26,751       406.6        12,374.9     -6.6
 other change undone
+size step and its route, then     934, then    397.4        12,353.5     -7.8
+the Vt step at a band of 15 ps    26,480
 ================================  ===========  ===========  ===========  ===========
+
+The last trial ran the size step's route (1,341 nets, one round, 0 router violations, 60 minutes
+on four threads) and then the Vt step on its extraction, with the band that the pass now uses for
+that step.
 
 - One cell at a time, each change timed before the next, had not finished the size step's 1,095
   candidates after four minutes (the slack of a cell deep in the logic needs most of the graph
@@ -157,9 +163,7 @@ other change undone
   output, so a smaller driver of a side input slows the path. The pass now counts the changed
   drivers of every input of a path's cells as changes on the path.
 - The size step found 1,095 cells with a smaller drive of the same family no wider than the cell
-  (XNOR2x2 and XOR2x2, 5,941 cells, are narrower than their x1 forms and stay). Its route of 1,341
-  nets took 60 minutes on four threads beside the release build's route, one round, 0 router
-  violations.
+  (XNOR2x2 and XOR2x2, 5,941 cells, are narrower than their x1 forms and stay).
 - No change in any trial was undone for hold: an RVT cell is slower at the fast corner too, and
   4,354 registers took RVT without an endpoint falling under +5.3 ps.
 

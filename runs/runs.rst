@@ -25,6 +25,8 @@ r13   d832c9e    release 1.0, both revs.   +21.7  0      +6.3    0         0    
 r14   81bed6d    release 1.1, both revs.   +21.7  0      +6.3    0         0      7,368
 r15   ead7f37    functional pass, trials   +21.6  0      +7.1    0         255    7,378
 r16   c37a9ed    release 1.2, both revs.   +21.1  0      +5.8    0         0      7,378
+r17   5d3c92f    r16 measured, trials      +21.1  0      +5.8    0         0      7,378
+r18   b5c89b8    release 1.3, both revs.   +21.1  0      +10.6   0         0      7,294
 ====  =========  ========================  =====  =====  ======  ========  =====  ==============
 
 r02's hold figure is with ideal clocks, before the tree; the tree stage repairs it. r03's DRC
@@ -58,4 +60,11 @@ area 7,377.99 um2, with routing and drc failing. No release run of 1.2 has finis
 r16 is release 1.2: the functional pass routed in the database, first as a trial on release
 1.1's routed base and then in one clean clone, with both configurations at SIGNOFF PASS and
 ``signoff run --release`` on both (r16 record). The revision's setup at 909 ps is +1.2 ps.
-``layout.png`` is r16's final base layout.
+r17 measures release 1.2's power and slack before the power recovery pass, and holds the pass's
+trials on r16's databases and the cause of the ECO route's DRT-1231 (r17 record); its figures in
+the table are r16's.
+r18 is release 1.3: the functional pass with its cone mapped again and sized for 909 ps, the
+power recovery pass and the revision's pass, with both configurations at SIGNOFF PASS and
+``signoff run --release`` on both (r18 record, which gives the commits of each step; b5c89b8
+built the passes). The revision's setup at 909 ps is +11.0 ps. ``layout.png`` is r18's final
+base layout.
