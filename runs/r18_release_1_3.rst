@@ -55,6 +55,51 @@ Round 1 routed ``net529`` again from its guides, as the new selection in eco/rou
 found it (a wire point on a first-iteration box edge inside ``list_manager.head_first[11]_reg/SE``),
 and ended with 0 router violations: no DRT-1231 (r17 record).
 
+The revision's margin
+---------------------
+
+Paths under +10 ps at 909 ps on the recovered base before the revision's pass (36 endpoints,
+``make slack-histograms``; paths read with ``report_checks`` on the base's extraction):
+
+==============================  =========  ==================================  ==================================
+class                           endpoints  cause                               fix
+==============================  =========  ==================================  ==================================
+constant adders and one carry   32         wire and depth: a shift register    Vt swaps on the path in the
+of the lanes (``edges[n]``,                drives 38 to 50 adder inputs        revision's pass, as since release
+-7.4 ps at worst)                          through one BUFx10 and about 90 ps  1.1
+                                           of wire, then 18 to 21 cells of
+                                           the adder
+scissor upper bounds            2          depth of the functional pass's new  cone mapped again after balancing
+(``copy_2``, -4.6 ps)                      cone (a ripple chain of MAJ         and sized for 909 ps in the
+                                           cells), and the route's detours     functional pass; then Vt swaps in
+                                           (the routed patch lost 15 ps        the revision's pass
+                                           against its estimate)
+list macro address              1          three hold delay cells (HB4xp67,    Vt swaps of the path's logic cells
+(``lists[3]``, ``addr_in[3]``,             300 ps) that the macro's hold       in the revision's pass
++3.2 ps)                                   needs
+seam limit (``x_limits[64]``,   1          a weak driver: the launch register  Vt swaps of the path's logic cells
++10.0 ps)                                  (SDFHx1) drives 16 fF with 165 ps   in the revision's pass
+                                           of slew, 132 ps to its output
+==============================  =========  ==================================  ==================================
+
+What each step gave the scissor's paths (the worst changed register input of the functional pass,
+slow corner; the estimates use the placement's wires):
+
+==========================================  =========  =========
+step                                        r16        r18
+==========================================  =========  =========
+legalized patch, estimate, 937.5 ps         -13.8      +12.7
+after sizing the new cells, estimate        -8.1       +19.9
+routed and extracted, 937.5 ps              -6.5       +4.9
+after the threshold repair, 937.5 ps        +21.1      +22.1
+base at 909 ps, worst ``copy_2``            -5.9       -4.6
+revision at 909 ps (sign-off, whole block)  +1.2       +11.0
+==========================================  =========  =========
+
+The new map gave 26.5 ps, the sizing for 909 ps 7.2 ps (5.7 ps in r16 for 937.5 ps). The revision's
+pass then took every endpoint to +11 ps on its own timing, +11.0 ps in sign-off, with 105 swaps; the first attempt of this release met the target, so no second one
+(``SETUP_VT_REGISTERS``) ran.
+
 The power recovery pass
 -----------------------
 
