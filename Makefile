@@ -64,7 +64,7 @@ $(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(BUILD)/stamps/place.sum
 	  $(OPENROAD) flow/place.tcl > $(BUILD)/logs/3_place.log 2>&1 || (tail -n 20 $(BUILD)/logs/3_place.log; exit 1)
 	$(PYTHON_EXE) flow/layout_image.py $(BUILD)/3_place.def $(BUILD)/reports/3_place.png
 
-STAGE_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/checks.tcl flow/report.tcl flow/repair_timing.tcl $(FUNC_SDC)
+STAGE_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/spare_record.tcl flow/checks.tcl flow/report.tcl flow/repair_timing.tcl $(FUNC_SDC)
 
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(BUILD)/stamps/cts.sum
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/4_cts.time \
@@ -458,10 +458,10 @@ $(BUILD)/stamps/power_size.sum: eco/power_recovery.tcl eco/power_common.tcl eco/
 $(BUILD)/stamps/power_vt.sum: eco/power_recovery.tcl eco/power_common.tcl $(STAGE_SCRIPTS) FORCE
 	@mkdir -p $(@D); { echo '$(SETTINGS) $(POWER_SETTINGS)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
-$(BUILD)/stamps/floorplan.sum: $(FUNC_SDC) flow/floorplan.tcl flow/setup.tcl flow/settings.tcl flow/scan_swap.tcl FORCE
+$(BUILD)/stamps/floorplan.sum: $(FUNC_SDC) flow/floorplan.tcl flow/setup.tcl flow/settings.tcl flow/spare_record.tcl flow/scan_swap.tcl FORCE
 	@$(content_sum)
 
-$(BUILD)/stamps/place.sum: $(FUNC_SDC) flow/place.tcl flow/crossings.tcl flow/setup.tcl flow/settings.tcl flow/scan_stitch.tcl flow/clock_source.tcl flow/report.tcl flow/layout_image.py FORCE
+$(BUILD)/stamps/place.sum: $(FUNC_SDC) flow/place.tcl flow/spares.tcl flow/spare_record.tcl flow/crossings.tcl flow/setup.tcl flow/settings.tcl flow/scan_stitch.tcl flow/clock_source.tcl flow/report.tcl flow/layout_image.py FORCE
 	@$(content_sum)
 
 $(BUILD)/stamps/cts.sum: flow/cts.tcl flow/crossings.tcl flow/clock_source.tcl $(STAGE_SCRIPTS) FORCE

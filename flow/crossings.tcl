@@ -1,5 +1,6 @@
 # registers at the crossings between core_clk and axi_aclk, and their clock arrival
 source flow/clock_source.tcl
+source flow/spare_record.tcl
 
 # {clock {register clock pin name, ...}}: every register of one clock that launches into or captures from the other
 proc crossing_clock_pins {} {
@@ -31,6 +32,12 @@ proc crossing_clock_pins {} {
           dict set found $launch $clock_pin 1
         }
       }
+    }
+  }
+  # the configuration unit's spare flops, which a late change may make crossing registers
+  dict for {clock names} [spare_crossing_pins] {
+    foreach name $names {
+      dict set found $clock $name 1
     }
   }
   set pins {}

@@ -23,6 +23,7 @@ puts [format "place: %d crossing registers in %.1f %.1f %.1f %.1f" $members {*}$
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 # a buffer at every port that switches, clocks aside, once the chains have their ports

@@ -76,3 +76,37 @@ set filler_cells {}
 foreach vt {L SL R} {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# spare groups for metal-only changes: kind, master, tie (specification, floorplan)
+set spare_logic {
+  inverter_fast INVx2_ASAP7_75t_L low
+  nand_fast NAND2x1_ASAP7_75t_L high
+  nor_fast NOR2x1_ASAP7_75t_L low
+  and_or_fast AO21x1_ASAP7_75t_L low
+  or_and_fast OA21x2_ASAP7_75t_L low
+  buffer_fast BUFx4_ASAP7_75t_L low
+  inverter INVx2_ASAP7_75t_R low
+  nand NAND2xp5_ASAP7_75t_R high
+  nor NOR2xp67_ASAP7_75t_R low
+  and_or_wide AO22x1_ASAP7_75t_R low
+  exclusive_or XOR2xp5_ASAP7_75t_R low
+}
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+# Manhattan reach from a register to a group with a flop of its clock, on the final layout
+set spare_reach 20.0
+# lattice reach over the core and over the control units, and the reach that adds a group beside a
+# register after global placement, which leaves 4 um for legalization, the tree and the passes
+set spare_lattice_reach 16.0
+set spare_control_reach 11.0
+set spare_cover_reach 16.0
+# groups closer than this to one already placed are dropped
+set spare_spacing 6.0
+# channel mouths: from each end of a channel between macros, this far in and out
+set spare_mouth_depth 4.0
+# the configuration unit's groups, one flop of each clock, in one row across the crossing box
+set spare_crossing_pitch 12.0
+set spare_row_width 3.0
+# control units by register name: configuration unit, commit control, drain schedulers, seam units
+set spare_control_units {configuration.* configuration.commit.* *scheduler.* *.seam.*}

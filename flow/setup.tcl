@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/checks.tcl
+source flow/spare_record.tcl
 set build $::env(BUILD)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(THREADS)
