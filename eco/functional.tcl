@@ -243,12 +243,23 @@ endpoint_report "patched and legalized, wires estimated from placement" $reports
 set functional_setup_margin [expr {40.0 + $::core_period - $::env(FUNCTIONAL_SIZING_PS)}]
 puts [format "functional: new cells sized for %.1f ps, a setup margin of %.1f ps at %.1f ps" \
   $::env(FUNCTIONAL_SIZING_PS) $functional_setup_margin $::core_period]
+# dont_touch comes back as it was, since the spares and their ties hold it
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held_cells [$inst getName]
+  }
+}
 set_dont_touch [get_cells *]
 unset_dont_touch [get_cells ${prefix}*]
 set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -setup_margin $functional_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
 unset_case_analysis [get_ports scan_enable]
 unset_dont_touch [get_cells *]
+foreach name $held_cells {
+  [$block findInst $name] setDoNotTouch 1
+}
+puts "functional: dont_touch restored on [llength $held_cells] cells"
 set repair_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

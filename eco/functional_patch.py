@@ -421,6 +421,7 @@ def main():
     parser.add_argument("--remap-dont-use", nargs="*", default=[], help="cells that the new map must not use")
     parser.add_argument("--work", default="/tmp", help="folder for the new map's files")
     parser.add_argument("--inserted", nargs="*", default=[], help="output ports that layout added (scan out), not compared")
+    parser.add_argument("--keep", default=None, help="file of instances that the patch must neither use nor remove (spares)")
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -511,10 +512,20 @@ def main():
                 clock_nets.add(pins[p][0])
                 frontier.append(pins[p][0])
 
+    # spare cells and their tie nets stay as inserted, for a later metal-only change
+    kept = set()
+    if args.keep:
+        with open(args.keep) as handle:
+            kept = {line.strip() for line in handle if line.strip()}
+        unknown = sorted(kept - set(start.instances))
+        if unknown:
+            fail(f"{len(unknown)} kept instances are not in the start netlist, first {unknown[:5]}")
+    kept_nets = {net for net, (instance, pin) in old.driver.items() if instance in kept}
+
     signature = {}
     complement = {}
     for net in sorted(set(old.driver) | set(start.inputs)):
-        if net in clock_nets:
+        if net in clock_nets or net in kept_nets:
             continue
         value = old.value(net)
         signature.setdefault(value.tobytes(), net)
@@ -643,7 +654,7 @@ def main():
             continue
         instance, pin = driver
         master, pins = start.instances[instance]
-        if cells[master].sequential or instance in gone:
+        if cells[master].sequential or instance in gone or instance in kept:
             continue
         # every output of the cell must be unloaded
         outputs = [pins[p][0] for p in cells[master].outputs if p in pins]
@@ -677,6 +688,7 @@ def main():
                   f"the reference's cone has {len(order)} cells" + (f", mapped again for delay at {args.remap_delay} ps"
                                                                     if args.remap_delay else "") + ")\n")
         out.write(f"cells removed {len(removed)}\n")
+        out.write(f"spare cells kept out {len(kept)}\n")
         out.write("\nchanged points\n")
         for key in changed:
             out.write(f"  {key[0]}/{key[1]}  start net {old_points[key]}  patch net {point_net[key]}\n")

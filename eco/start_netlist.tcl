@@ -11,3 +11,10 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $::env(START_NETLIST)
+
+# the spares, which the patch must neither use nor remove
+set spares [open $::env(SPARE_LIST) w]
+foreach name [spare_cell_names] {
+  puts $spares $name
+}
+close $spares

@@ -151,13 +151,27 @@ set crossing [crossing_clock_pins]
 dict for {clock names} $crossing {
   puts "cts: [llength $names] $clock crossing registers"
 }
+# The configuration unit's spare flops are trimmed like crossing registers, but never set the latest
+# arrival that the rest are balanced to: one on a late leaf, 5.5 ps after the latest register in use on
+# the first placement with spares, added a root buffer and 61 leaf delay buffers.
+set spare_crossing {}
+dict for {clock names} [spare_crossing_pins] {
+  foreach name $names {
+    dict set spare_crossing $name 1
+  }
+}
+proc in_use {times} {
+  global spare_crossing
+  return [dict filter $times script {name time} {expr {![dict exists $spare_crossing $name]}}]
+}
+
 # a buffer at the root adds about 24 ps, so the loop stops within half a step of the core clock's
 set balance_buffers 0
 set step $crossing_step_estimate
 while 1 {
   set arrivals [crossing_arrivals $crossing slow $crossing_axi_correction]
-  lassign [arrival_range [dict values [dict get $arrivals core_clk]]] core_first core_last
-  lassign [arrival_range [dict values [dict get $arrivals axi_aclk]]] axi_first axi_last
+  lassign [arrival_range [dict values [in_use [dict get $arrivals core_clk]]]] core_first core_last
+  lassign [arrival_range [dict values [in_use [dict get $arrivals axi_aclk]]]] axi_first axi_last
   puts [format "cts: crossing registers at the slow corner, core_clk %.1f to %.1f ps, axi_aclk %.1f to %.1f ps" \
     $core_first $core_last $axi_first $axi_last]
   if {$balance_buffers > 0} {
@@ -198,7 +212,7 @@ set times {}
 dict for {clock clock_times} [crossing_arrivals $crossing slow $crossing_axi_correction] {
   set times [dict merge $times $clock_times]
 }
-set target [tcl::mathfunc::max {*}[dict values $times]]
+set target [tcl::mathfunc::max {*}[dict values [in_use $times]]]
 for {set round 1} {$round <= $crossing_gate_rounds} {incr round} {
   set moved {}
   dict for {gate names} $gates {
@@ -245,11 +259,11 @@ detailed_placement
 # a port path, whose port budget counts from the mean arrival.
 set port_registers [port_registers]
 set arrivals [crossing_arrivals $crossing slow $crossing_axi_correction]
-set all_times {}
+set used_times {}
 dict for {clock times} $arrivals {
-  lappend all_times {*}[dict values $times]
+  lappend used_times {*}[dict values [in_use $times]]
 }
-lassign [arrival_range $all_times] first target
+lassign [arrival_range $used_times] first target
 set step $crossing_step_estimate
 set delay_buffers 0
 for {set round 1} {$round <= $crossing_trim_rounds} {incr round} {
