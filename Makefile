@@ -101,11 +101,11 @@ FUNCTIONAL_ROUTE_ROUNDS = 4
 functional: $(BUILD)/5_4_setup_vt.odb
 $(BUILD)/5_3_functional.odb: $(BUILD)/5_route.odb $(REF_BUILD)/1_synth.v $(BUILD)/stamps/functional.sum
 	mkdir -p $(BUILD)/eco
-	env ECO_START=$(BUILD)/5_route.odb START_NETLIST=$(BUILD)/eco/5_route.v \
+	env ECO_START=$(BUILD)/5_route.odb START_NETLIST=$(BUILD)/eco/5_route.v SPARE_LIST=$(BUILD)/eco/spares.txt \
 	  $(OPENROAD) eco/start_netlist.tcl > $(BUILD)/logs/5_3_start_netlist.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_3_start_netlist.log; exit 1)
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/logs/5_3_functional_patch.time \
 	  $(PYTHON_EXE) eco/functional_patch.py --liberty $(FUNCTIONAL_LIBS) --start $(BUILD)/eco/5_route.v \
-	  --reference $(REF_BUILD)/1_synth.v --hold scan_enable=0 --inserted 'scan_out*' \
+	  --reference $(REF_BUILD)/1_synth.v --hold scan_enable=0 --inserted 'scan_out*' --keep $(BUILD)/eco/spares.txt \
 	  --remap-delay $(FUNCTIONAL_REMAP_PS) --remap-script '$(FUNCTIONAL_REMAP_SCRIPT)' --remap-liberty $(FUNCTIONAL_REMAP_LIBS) --remap-dont-use $(FUNCTIONAL_REMAP_DONT_USE) \
 	  --work $(BUILD)/eco --patch $(BUILD)/eco/functional.patch --report $(BUILD)/reports/5_3_functional_patch.txt \
 	  > $(BUILD)/logs/5_3_functional_patch.log 2>&1 || (tail -n 20 $(BUILD)/logs/5_3_functional_patch.log; exit 1)
@@ -234,6 +234,18 @@ check-clock-skew:
 report-port-registers:
 	REPORT_DB=$(SIGNOFF_DB) $(OPENROAD) scripts/port_register_report.tcl
 
+# spare groups against their insertion record, and unchanged since the routed start
+.PHONY: report-spares report-spares-eco
+SPARES_RECORD = $(BUILD)/reports/3_spares.tsv
+SPARES_START = $(BUILD)/5_route.odb
+report-spares:
+	REPORT_DB=$(SIGNOFF_DB) SPARES_RECORD=$(SPARES_RECORD) SPARES_START=$(SPARES_START) \
+	  SPARES_REPORT=$(BUILD)/reports/6_spares.txt $(OPENROAD) scripts/spare_report.tcl
+
+# the revision's spares against the base's final layout
+report-spares-eco:
+	$(MAKE) report-spares BUILD=$(ECO_BUILD) SIGNOFF_DB=$(ECO_BUILD)/6_final.odb SPARES_RECORD=$(SPARES_RECORD) SPARES_START=$(BUILD)/6_final.odb
+
 check-floorplan-final:
 	$(MAKE) check-floorplan CHECK_DB=$(SIGNOFF_DB) CHECK_STAGE=final
 
@@ -243,7 +255,7 @@ ECO_DB = $(ECO_BUILD)/6_final.odb
 check-eco-unchanged:
 	START_DB=$(START_DB) ECO_DB=$(ECO_DB) $(OPENROAD) scripts/eco_unchanged.tcl
 
-own-checks: check-four-state check-scan-shift check-vt-share check-clock-skew check-floorplan-final check-functional-unchanged
+own-checks: check-four-state check-scan-shift check-vt-share check-clock-skew check-floorplan-final check-functional-unchanged report-spares
 
 # macros and the grid below M8 of the patched base against release 1.1's routed base
 .PHONY: check-functional-unchanged
@@ -257,6 +269,7 @@ own-checks-eco:
 	$(MAKE) -k check-scan-shift check-vt-share check-clock-skew check-floorplan-final \
 	  BUILD=$(ECO_BUILD) SIGNOFF_DB=$(ECO_BUILD)/6_final.odb CLOCK_PERIOD_PS=$(ECO_PERIOD_PS) || status=1; \
 	$(MAKE) check-eco-unchanged || status=1; \
+	$(MAKE) report-spares-eco || status=1; \
 	exit $$status
 
 # each own check must fail once on a bad input
@@ -265,6 +278,7 @@ test-own-checks:
 	tests/four_state_bad.sh
 	tests/vt_share_bad.sh $(BUILD)/3_place.odb
 	tests/clock_skew_bad.sh $(BUILD)/3_place.odb $(BUILD)/4_cts.odb
+	tests/spare_report_bad.sh $(BUILD)/4_cts.odb
 	$(MAKE) check-floorplan-wire-bad
 	tests/eco_unchanged_bad.sh $(SIGNOFF_DB)
 	tests/power_split_bad.sh
@@ -444,18 +458,19 @@ $(BUILD)/stamps/synth.sum: $(LAYOUT_RTL_FILES) $(LAYOUT_RTL_LIST) flow/synth.tcl
 $(REF_BUILD)/stamps/synth.sum: $(RTL_FILES) $(RTL_LIST) flow/synth.tcl FORCE
 	@$(content_sum)
 
-$(BUILD)/stamps/functional_setup_vt.sum: eco/setup_vt.tcl $(STAGE_SCRIPTS) FORCE
+$(BUILD)/stamps/functional_setup_vt.sum: eco/setup_vt.tcl eco/power_common.tcl $(STAGE_SCRIPTS) FORCE
 	@mkdir -p $(@D); { echo '$(SETTINGS) $(FUNCTIONAL_SETUP_TARGET_PS)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 $(BUILD)/stamps/functional.sum: eco/start_netlist.tcl eco/functional_patch.py eco/functional.tcl eco/functional_common.tcl \
   eco/route_rounds.sh eco/route_incremental.tcl eco/functional_finish.tcl flow/layout_image.py $(STAGE_SCRIPTS) FORCE
 	@mkdir -p $(@D); { echo '$(SETTINGS) $(FUNCTIONAL_REMAP_PS) $(FUNCTIONAL_REMAP_SCRIPT) $(FUNCTIONAL_REMAP_DONT_USE) $(FUNCTIONAL_SIZING_PS) $(FUNCTIONAL_ROUTE_ROUNDS)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
-$(BUILD)/stamps/power_size.sum: eco/power_recovery.tcl eco/power_common.tcl eco/route_rounds.sh eco/route_incremental.tcl \
-  eco/route_finish.tcl $(STAGE_SCRIPTS) FORCE
+$(BUILD)/stamps/power_size.sum: eco/power_recovery.tcl eco/power_common.tcl eco/power_clock_guard.tcl flow/crossings.tcl \
+  flow/clock_source.tcl eco/route_rounds.sh eco/route_incremental.tcl eco/route_finish.tcl $(STAGE_SCRIPTS) FORCE
 	@mkdir -p $(@D); { echo '$(SETTINGS) $(POWER_SETTINGS) $(POWER_ROUTE_ROUNDS)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
-$(BUILD)/stamps/power_vt.sum: eco/power_recovery.tcl eco/power_common.tcl $(STAGE_SCRIPTS) FORCE
+$(BUILD)/stamps/power_vt.sum: eco/power_recovery.tcl eco/power_common.tcl eco/power_clock_guard.tcl flow/crossings.tcl \
+  flow/clock_source.tcl $(STAGE_SCRIPTS) FORCE
 	@mkdir -p $(@D); { echo '$(SETTINGS) $(POWER_SETTINGS)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 $(BUILD)/stamps/floorplan.sum: $(FUNC_SDC) flow/floorplan.tcl flow/setup.tcl flow/settings.tcl flow/spare_record.tcl flow/scan_swap.tcl FORCE
@@ -477,7 +492,7 @@ $(BUILD)/stamps/final.sum: flow/final.tcl flow/stream.py flow/layout_image.py $(
 	@$(content_sum)
 
 ECO_SETTINGS = $(SETTINGS) $(ECO_PERIOD_PS) $(ECO_PASSES) $(ECO_SETUP_TARGET_PS)
-$(ECO_BUILD)/stamps/setup_vt.sum: eco/setup_vt.tcl $(STAGE_SCRIPTS) FORCE
+$(ECO_BUILD)/stamps/setup_vt.sum: eco/setup_vt.tcl eco/power_common.tcl $(STAGE_SCRIPTS) FORCE
 	@mkdir -p $(@D); { echo '$(ECO_SETTINGS)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new; cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
 $(ECO_BUILD)/stamps/final.sum: flow/final.tcl flow/stream.py flow/layout_image.py $(STAGE_SCRIPTS) FORCE

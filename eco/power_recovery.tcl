@@ -11,10 +11,11 @@
 # setup slack at the slow corner with scan enable at 0. A change is undone if a hold endpoint at the
 # fast corner, scan enable free, that the change reaches falls below POWER_HOLD_FLOOR_PS and below its
 # own start, or if it leaves a slew, capacitance or fanout violation. The clock network, clock gates,
-# delay cells, ties, macros and the cells between each port and its first or last register, those
-# registers included, are left out, all found by query.
+# delay cells, ties, macros, the cells between each port and its first or last register, those
+# registers included, and the spares of the insertion record are left out, all found by query.
 source flow/setup.tcl
 source eco/power_common.tcl
+source eco/power_clock_guard.tcl
 
 set step $::env(POWER_STEP)
 set start_db $::env(ECO_START)
@@ -116,14 +117,23 @@ proc figures {label} {
 
 # the cells that the pass may change
 proc candidates {} {
+  global step
   set keep [dict merge [clock_network_insts] [port_cone_insts {scan_enable}]]
+  # The size step's route remakes the wires of unchanged nets near the rerouted ones, clock nets too:
+  # in r18 it moved the pin connections of 36 clock nets above the crossing registers' leaves and the
+  # coupling of others, 1.0 ps of skew between the trees. Cells on nets within 1 um of those clock nets
+  # keep their size; every net that r18's route moved lay within 1 um of a rerouted one.
+  if {$step eq "size"} {
+    set keep [dict merge $keep [crossing_clock_guard_insts 1.0]]
+  }
+  set spares [spare_names]
   set result {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || [$master isBlock]} {
       continue
     }
-    if {[regexp {^(ICG|HB|TIE)} [$master getName]] || [dict exists $keep [$inst getName]]} {
+    if {[regexp {^(ICG|HB|TIE)} [$master getName]] || [dict exists $keep [$inst getName]] || [dict exists $spares [$inst getName]]} {
       continue
     }
     if {[$inst isDoNotTouch]} {
@@ -131,19 +141,7 @@ proc candidates {} {
     }
     lappend result $inst
   }
-  return [list $result [dict size $keep]]
-}
-
-proc pin_shapes {master} {
-  set shapes [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return [lsort $shapes]
+  return [list $result [dict size $keep] [dict size $spares]]
 }
 
 proc signal_terms {master} {
@@ -233,6 +231,23 @@ proc undo {name} {
   return 1
 }
 
+# the changed cells that drive the cell's inputs
+proc changed_input_drivers {inst} {
+  global changed
+  set names {}
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$input getNet] getITerms] {
+      if {[$driver isOutputSignal] && [dict exists $changed [[$driver getInst] getName]]} {
+        lappend names [[$driver getInst] getName]
+      }
+    }
+  }
+  return $names
+}
+
 # the changed cells that a path reaches: its own cells; the changed drivers of its cells' other inputs,
 # whose slower transitions OpenSTA carries to the cells' outputs; and with_loads the changed loads of
 # its nets, whose smaller input capacitance makes the path faster (hold)
@@ -249,16 +264,7 @@ proc changed_on_path {path_end with_loads} {
       lappend names [$inst getName]
     }
     if {[$iterm isInputSignal]} {
-      foreach side [$inst getITerms] {
-        if {![$side isInputSignal] || [$side getNet] eq "NULL"} {
-          continue
-        }
-        foreach driver [[$side getNet] getITerms] {
-          if {[$driver isOutputSignal] && [dict exists $changed [[$driver getInst] getName]]} {
-            lappend names [[$driver getInst] getName]
-          }
-        }
-      }
+      lappend names {*}[changed_input_drivers $inst]
     }
     if {$with_loads && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       foreach load [[$iterm getNet] getITerms] {
@@ -272,17 +278,59 @@ proc changed_on_path {path_end with_loads} {
   return [lsort -unique $names]
 }
 
+# the changed drivers one cell further back, behind the drivers of the path's side inputs: their
+# slower transitions reach the path through those drivers, which carry them on
+proc changed_behind_path {path_end} {
+  set names {}
+  foreach point [get_property $path_end points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    foreach side [[$iterm getInst] getITerms] {
+      if {![$side isInputSignal] || [$side getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$side getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          lappend names {*}[changed_input_drivers [$driver getInst]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# the changes that a path under the band gives back: those on it, or where it has none and has lost
+# slack since the start, those one cell further back
+proc changed_for_setup {path_end setup_start} {
+  set names [changed_on_path $path_end 0]
+  set name [get_full_name [get_property $path_end endpoint]]
+  if {[llength $names] == 0 && (![dict exists $setup_start $name] || [get_property $path_end slack] < [dict get $setup_start $name] - 0.05)} {
+    set names [changed_behind_path $path_end]
+  }
+  return $names
+}
+
 # ---- start
 
 set before [figures "start"]
-lassign [candidates] cells kept
-puts "power_recovery: [llength $cells] candidate cells, $kept cells kept out (clock network, port cones)"
+lassign [candidates] cells kept spares
+puts "power_recovery: [llength $cells] candidate cells, $kept cells kept out (clock network, port cones, and in the size step the cells near the crossing registers' clock nets), $spares spare cells left out"
 
 # hold endpoints near the floor before any change, scan enable free
 set hold_start [dict create]
 foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$hold_floor + 5.0}]] {
   dict set hold_start [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
 }
+
+# setup endpoints under the band before any change, scan enable at 0
+set_case_analysis 0 [get_ports scan_enable]
+set setup_start [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $band] {
+  dict set setup_start [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+}
+unset_case_analysis [get_ports scan_enable]
 
 if {$step eq "size"} {
   # fillers leave for the global router's incremental run, and come back in eco/route_finish.tcl
@@ -295,10 +343,12 @@ if {$step eq "size"} {
 # under the band; a cell whose change was undone may take its next option at a lower tier.
 set_case_analysis 0 [get_ports scan_enable]
 set eligible {}
+set option_count [dict create]
 foreach inst $cells {
   set options [expr {$step eq "size" ? [smaller_masters [$inst getMaster]] : [slower_twins [$inst getMaster]]}]
   if {[llength $options] > 0} {
     lappend eligible [list $inst $options]
+    dict set option_count [$inst getName] [llength $options]
   }
 }
 puts "power_recovery: [llength $eligible] candidate cells have a $step option"
@@ -310,6 +360,7 @@ foreach tier {400 300 200 150 100 75 60 50 40 35 30 25 20} {
 }
 lappend tiers $band
 set next_option [dict create]
+set given_back [dict create]
 set decided [dict create]
 foreach tier $tiers {
   # the tier's cells, chosen on one timing of the block
@@ -350,6 +401,14 @@ foreach tier $tiers {
         if {$index % 2 == 0} {
           undo $name
           dict unset pending $name
+          dict set given_back $name 1
+          # In the Vt step a cell with no further twin tries its last one again at the lower tiers,
+          # since it often fits once the other changes on its paths are decided. Release 1.3 gave back
+          # 10,615 changes in the tiers, and an LVT cell has no other twin. The size step keeps one
+          # try an option, because each change there adds nets to its route.
+          if {$step eq "vt" && [dict get $next_option $name] >= [dict get $option_count $name]} {
+            dict incr next_option $name -1
+          }
           incr found
         }
         incr index
@@ -368,6 +427,8 @@ foreach tier $tiers {
 }
 
 # ---- checks: hold, electrical rules and setup, until nothing is undone
+set electrical_rules [dict create driver 0 input_driver 0 load 0]
+set driver_nets [dict create]
 for {set round 1} {$round <= 6} {incr round} {
   set undone 0
   unset_case_analysis [get_ports scan_enable]
@@ -381,40 +442,75 @@ for {set round 1} {$round <= 6} {incr round} {
     }
   }
   set hold_undone $undone
-  # electrical: the driver of the violating pin's net, which a smaller drive or a slower threshold
-  # made weaker (a load's change moves its input capacitance by a few percent at most)
+  # electrical: each violating net is judged on the changes as this round found them. Its changed
+  # driver goes back, which a slower threshold made weaker; else the changed drivers of that driver's
+  # inputs, whose slower transitions it passes on; else the net's changed loads. A load's RVT twin has
+  # the smaller input capacitance, so its change is the last suspect. Judged pin by pin instead, a net's
+  # loads went back as soon as its driver had gone back for another of its pins (release 1.3: 491 of
+  # the 508 changes undone for slew).
+  set violating [dict create]
   foreach pin [concat [electrical_violators slew] [electrical_violators capacitance] [electrical_violators fanout]] {
     set iterm [sta::sta_to_db_pin [get_pins $pin]]
-    set suspects {}
+    set net [$iterm getNet]
+    set drivers {}
     if {[$iterm isOutputSignal]} {
-      lappend suspects [[$iterm getInst] getName]
-    } elseif {[$iterm getNet] ne "NULL"} {
-      foreach other [[$iterm getNet] getITerms] {
+      lappend drivers [$iterm getInst]
+    } elseif {$net ne "NULL"} {
+      foreach other [$net getITerms] {
         if {[$other isOutputSignal]} {
-          lappend suspects [[$other getInst] getName]
+          lappend drivers [$other getInst]
         }
       }
     }
-    if {[llength $suspects] == 0} {
+    if {[llength $drivers] == 0} {
       error "power_recovery: no driver found for the violating pin $pin"
     }
-    set count 0
-    foreach suspect $suspects {
-      incr count [undo $suspect]
-    }
-    # an unchanged driver: the changed loads of its net go back
-    if {$count == 0 && [$iterm getNet] ne "NULL"} {
-      foreach other [[$iterm getNet] getITerms] {
-        incr count [undo [[$other getInst] getName]]
+    dict set violating [expr {$net eq "NULL" ? [[$iterm getInst] getName] : [$net getName]}] [list $net $drivers]
+  }
+  set suspects [dict create]
+  dict for {key entry} $violating {
+    lassign $entry net drivers
+    set names {}
+    foreach driver $drivers {
+      if {[dict exists $changed [$driver getName]]} {
+        lappend names [$driver getName]
       }
     }
-    incr undone $count
+    set rule driver
+    if {[llength $names] > 0 && $net ne "NULL"} {
+      dict set driver_nets $key $net
+    }
+    if {[llength $names] == 0} {
+      set rule input_driver
+      foreach driver $drivers {
+        lappend names {*}[changed_input_drivers $driver]
+      }
+    }
+    if {[llength $names] == 0 && $net ne "NULL"} {
+      set rule load
+      foreach other [$net getITerms] {
+        if {[dict exists $changed [[$other getInst] getName]]} {
+          lappend names [[$other getInst] getName]
+        }
+      }
+    }
+    foreach name $names {
+      if {![dict exists $suspects $name]} {
+        dict set suspects $name $rule
+      }
+    }
+  }
+  dict for {name rule} $suspects {
+    if {[undo $name]} {
+      incr undone
+      dict incr electrical_rules $rule
+    }
   }
   set electrical_undone [expr {$undone - $hold_undone}]
   # setup: an endpoint under the band that the pass slowed
   set_case_analysis 0 [get_ports scan_enable]
   foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $band] {
-    foreach changed_name [changed_on_path $path_end 0] {
+    foreach changed_name [changed_for_setup $path_end $setup_start] {
       incr undone [undo $changed_name]
     }
   }
@@ -428,6 +524,25 @@ if {$undone != 0} {
   error "power_recovery: the checks still undo changes after six rounds"
 }
 set after [figures "after [dict size $changed] changes"]
+set retried_kept 0
+dict for {name value} $given_back {
+  if {[dict exists $changed $name]} {
+    incr retried_kept
+  }
+}
+puts "power_recovery: $retried_kept changes kept at a lower tier after a give-back"
+
+# the changed loads kept on nets whose driver went back, which the pin by pin rule gave back too
+set loads_kept 0
+dict for {key net} $driver_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $changed [[$iterm getInst] getName]]} {
+      incr loads_kept
+    }
+  }
+}
+puts [format "power_recovery: electrical undos %d of drivers, %d of their input drivers, %d of loads; %d changed loads kept on nets whose driver went back" \
+  {*}[dict values $electrical_rules] $loads_kept]
 
 # the base's own period: a change on a path under the base's band there is undone too
 set ::core_period $::env(POWER_BASE_PERIOD_PS)
@@ -454,7 +569,10 @@ foreach name [lsort [dict keys $changed]] {
 close $out
 set out [open $reports/$stage.rpt w]
 puts $out [format "%s at %.1f ps: setup band %.1f ps, hold floor %.1f ps" $step $period $::env(POWER_BAND_PS) $hold_floor]
-puts $out "[llength $cells] candidates, $kept cells kept out, [llength $eligible] with an option, [dict size $changed] changed"
+puts $out "[llength $cells] candidates, $kept cells kept out, $spares spare cells left out, [llength $eligible] with an option, [dict size $changed] changed"
+puts $out "[dict size $given_back] cells given back in the tiers, $retried_kept of them changed at a lower tier"
+puts $out [format "electrical undos: %d of drivers, %d of their input drivers, %d of loads; %d changed loads kept on nets whose driver went back" \
+  {*}[dict values $electrical_rules] $loads_kept]
 puts $out "before: $before"
 puts $out "after: $after"
 puts $out "$after_base ($base_undone undone there)"

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source eco/power_common.tcl
 
 set eco_build $::env(ECO_BUILD)
 set start_db $::env(ECO_START)
@@ -53,18 +54,6 @@ proc faster_master {inst registers} {
   return $twin
 }
 
-proc pin_shapes {master} {
-  set shapes [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return [lsort $shapes]
-}
-
 proc swap_master {inst master} {
   replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[$master getName]] 0]
 }
@@ -87,6 +76,8 @@ proc path_cells {endpoint} {
 }
 
 set before [slack_summary "start at [format %.1f $core_period] ps"]
+set spares [spare_names]
+puts "eco: [dict size $spares] spare cells left out"
 set_case_analysis 0 [get_ports scan_enable]
 
 # hold endpoints near the floor before any swap
@@ -113,7 +104,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       foreach registers [expr {$swap_registers ? {0 1} : {0}}] {
         foreach inst [path_cells $endpoint] {
           set name [$inst getName]
-          if {[dict exists $swapped $name] || [dict exists $kept $name]} {
+          if {[dict exists $swapped $name] || [dict exists $kept $name] || [dict exists $spares $name]} {
             continue
           }
           set twin [faster_master $inst $registers]
@@ -178,6 +169,7 @@ close $out
 set out [open $eco_build/reports/$stage.rpt w]
 puts $out [format "period %.1f ps, setup target %.1f ps, hold floor %.1f ps" $core_period $setup_target $hold_floor]
 puts $out [format "vt swaps %d, sizes 0, buffers 0, moves 0, area added 0.0 um2" [dict size $swapped]]
+puts $out "spares left out [dict size $spares]"
 foreach {label figures} [list before $before after $after] {
   puts $out [format "%s: setup %.1f ps slow, %.1f ps fast, %d failing endpoints, hold %.1f ps slow, %.1f ps fast" $label {*}$figures]
 }

@@ -158,6 +158,32 @@ if {[dict size $pairs] == 0} {
   exit 1
 }
 
+# The configuration unit's spare flops are taken as crossing registers, each paired with every crossing register of the
+# other clock, since a later metal-only change can make any of them one and cannot add a clock delay.
+set crossing_names {}
+dict for {pair clocks} $pairs {
+  foreach name $pair clock $clocks {
+    dict set crossing_names $clock $name 1
+  }
+}
+set spare_pins [spare_crossing_pins]
+foreach {clock other} {core_clk axi_aclk axi_aclk core_clk} {
+  if {![dict exists $spare_pins $clock]} {
+    puts "clock_skew: FAIL no $clock spare flop of the configuration unit in the insertion record"
+    exit 1
+  }
+  foreach name [dict get $spare_pins $clock] {
+    if {![dict exists $register_clock_pins $name]} {
+      puts "clock_skew: FAIL spare flop clock pin $name is no register clock pin"
+      exit 1
+    }
+    dict set arrivals $name [clock_arrival [dict get $register_clock_pins $name]]
+    foreach register [dict keys [dict get $crossing_names $other]] {
+      dict set pairs "$register $name" [list $other $clock]
+    }
+  }
+}
+
 set failures 0
 foreach corner $corners {
   set worst 0.0
@@ -183,6 +209,11 @@ foreach corner $corners {
   dict for {clock times} $ranges {
     set values [dict values $times]
     puts [format "clock_skew: %s corner, %d %s crossing registers, arrival %.1f to %.1f ps" $corner [llength $values] $clock \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  dict for {clock names} $spare_pins {
+    set values [lmap name $names {dict get $ranges $clock $name}]
+    puts [format "clock_skew: %s corner, %d %s spare flops among them, arrival %.1f to %.1f ps" $corner [llength $values] $clock \
       [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   }
   puts [format "clock_skew: %s corner, worst skew %.1f ps over %d pairs, %s" $corner $worst [dict size $pairs] $worst_pair]
