@@ -438,3 +438,125 @@ test or run that covers it.
      - medium
      - The revision's pass swaps an RVT cell to LVT as well as an LVT cell to SLVT.
      - the revision's swap list (r18)
+
+Review of the release 1.4 plan
+------------------------------
+
+The plan of release 1.4 puts spare cells into the base's placement, rebuilds both revisions from
+placement and takes a second attempt at the leakage target. Rows 38 to 42 are faults of its first
+form, each shown with a failing case, and the plan was changed for each; rows 43 to 50 are further
+risks of the job. Each row names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 38
+     - A ``dont_touch`` flag does not keep spares as inserted: the functional pass sets it on every
+       cell for its repair and then clears it on every cell, and a spare has no timed path, so the
+       power recovery pass takes it in its first tier (400 ps), resizing x2 spares and swapping
+       every LVT spare, flops included, to RVT. The fault shows only at the end of a full build.
+     - high
+     - The functional pass restores each cell's ``dont_touch`` as it found it; every pass leaves
+       out the spares recorded at insertion, found by query from the record in the database; the
+       spare report checks ``dont_touch`` on logic spares and tie cells.
+     - ``make report-spares`` on both final layouts, and its bad case of a logic spare without
+       ``dont_touch``
+   * - 39
+     - One clean build of one commit can't be had if the revision's budget constants and the base's
+       frozen ``except`` list come from the build itself: they exist only once the base is built,
+       and changing them afterwards changes a configuration, not a document.
+     - high
+     - The first full build is a trial (r19); the release commit takes the constants and the
+       ``except`` list from it, and the release build must give the trial's cell count, cell area
+       and removed cells exactly, checked before its sign-off runs, or start again.
+     - the release build's record beside the trial's figures
+   * - 40
+     - Keeping the crossing registers out of the Vt step does not hold the skew: the scan flop's
+       clock pin differs by 0.014 fF between LVT and RVT, about 0.01 ps of arrival, against the
+       1 ps seen; the size step's route moves unchanged clock wires and their coupling, which no
+       ``dont_touch`` or FIXED flag prevents.
+     - medium
+     - The cause was found from r18's arrivals: the route remade the pin connections of 36 clock
+       nets above the leaves (+0.63 ps) and changed the coupling of others (+0.38 ps). The size
+       step keeps out every cell on a net within 1 um of the clock nets from the crossing
+       registers to the clock ports, found by query on the routed wires.
+     - the skew script after the tree, the route, each pass step and the final stage
+   * - 41
+     - Spare flops are never crossing registers (tied data input), so the tree's balance and trim
+       and the skew script skip them; a new configuration field in a later metal-only change makes
+       one a crossing register with an untrimmed leaf (an untrimmed branch was 33 ps early in r07,
+       against a 30 ps limit), and a metal-only change can't add a clock delay cell.
+     - medium
+     - The configuration unit's groups carry one flop of each clock inside the crossing registers'
+       box; the balance, the trim and the skew script take them as crossing registers from the
+       record.
+     - the skew script's report, with the spare flops listed among the crossing registers
+   * - 42
+     - The 20 um target can be met by a group whose flop is on the other clock: the configuration
+       unit's core-domain registers stand beside ``axi_aclk`` spare flops, so a change to the
+       commit control that needs a core flop finds none within 20 um.
+     - medium
+     - Every register lies within 20 um of a complete group whose flop is on the register's own
+       clock; the configuration unit's groups carry a flop of each clock.
+     - ``make report-spares``, per clock, with its bad case of a register near only other-clock
+       flops
+   * - 43
+     - A repair of the flow changes a spare flop, which is not ``dont_touch`` so that the tree
+       builder can connect it: a resize, or a buffer on its tie net.
+     - medium
+     - Every scan flop is ``dont_use`` in the flow's repairs, so none can be resized; tie nets are
+       ``dont_touch``. The spare report compares every spare's master, place and orientation on
+       the final layout with the routed start, and the revision's with the base.
+     - ``make report-spares`` on both final layouts, with its bad case of a changed master
+   * - 44
+     - A spare flop on a late leaf sets the crossing registers' target: on the first placement
+       with spares, one arrived 5.5 ps after the latest register in use, which added a root buffer
+       to ``axi_aclk`` and 61 leaf delay buffers to the core tree.
+     - medium
+     - The spare flops are trimmed like crossing registers, but the latest arrival that the rest
+       are balanced to is taken from the registers in use.
+     - the tree stage's log (r19: 4 root buffers, no leaf buffer, as in r18) and the skew script
+   * - 45
+     - Spare flops lengthen the scan chains and sit between functional flops in them; a chain
+       that breaks at a spare would pass the functional bench.
+     - medium
+     - The spare flops join the chains by location like every other flop, their scan input and
+       enable wired by the stitch.
+     - ``make check-scan-shift`` on both final layouts, which shifts every chain end to end
+   * - 46
+     - A spare too far from the logic that a change needs: groups may not stand on macros, their
+       halos, the keep-out or the channel mouths, and registers in the channels between macros were
+       up to 29 um from the nearest place left outside the channels.
+     - medium
+     - Groups may stand inside channels, away from their mouths; a denser lattice covers the
+       control units; a register still out of reach after global placement gets a group beside it.
+     - ``make report-spares``, distance target, on both final layouts
+   * - 47
+     - The functional pass's patch finds start nets by simulated value, so a spare's tie net could
+       serve as a constant of the new cone, or a spare could be swept as a dead gate.
+     - high
+     - The patch neither reuses nor removes the recorded spares or the nets they drive.
+     - the patch report's count of spares kept out, and ``make report-spares``
+   * - 48
+     - Spare flops are registers that the RTL lacks, and their outputs are open: the equivalence
+       and structure checks could fail or count them.
+     - low
+     - None needed beyond the record: both revisions' sign-off runs judge them.
+     - ``equiv`` and ``structure`` in both sign-off runs
+   * - 49
+     - Spares leak, and the leakage target would hide or be spoiled by them.
+     - medium
+     - The spares' leakage and power are reported apart; the target counts the other cells.
+     - ``make power-report`` on both final layouts
+   * - 50
+     - Spares take area that the revision's change budget counts against.
+     - low
+     - The spares take at most 2% of the base's cell area, and the revision's budget constants
+       are the new base's own.
+     - ``make report-spares``, and the revision's ``goals``

@@ -993,3 +993,87 @@ buffer, in up to four rounds. The latest arrival is held fixed, and a register t
 would push more than 3 ps past it stays on its leaf. Registers on port paths are never moved,
 because their port budgets count from the mean arrival of their clock. The project's skew script
 measures the result on the final layout, pair by pair.
+
+Spare cells
+-----------
+
+The base carries spare cells, so that a change found after tapeout can be made on new metal masks
+alone, with every base layer as taped out. Spares come in groups of a fixed mix, and each group
+stands as one cluster with its own two tie cells. They are inserted by the placement stage
+(``flow/spares.tcl``) after global placement and before the scan chains are stitched, so that
+the spare flops join the chains by location, the tree builder clocks them as ordinary sinks, and
+detailed placement legalizes them with the rest.
+
+The mix follows the logic of the units that a late change most often touches: the configuration
+unit, the commit control, the drain schedulers and the seam units. Their registers' fan-in holds
+3,051 logic cells in the synthesized netlist (``scripts/control_functions.py``), of which AO21 is
+17%, NOR2 14%, OA21 13%, buffers 12%, inverters 6%, AND2 and OR2 4% each, NAND2 3.5% and XNOR2
+3.4%.
+
+===================  ==========================  =====  ================================================
+kind                 cell                        tie    reason
+===================  ==========================  =====  ================================================
+``inverter_fast``    INVx2_ASAP7_75t_L           low    a polarity fix, and with a NAND or NOR any
+``inverter``         INVx2_ASAP7_75t_R           low    function of two inputs
+``nand_fast``        NAND2x1_ASAP7_75t_L         high   AND2 with an inverter, and any gate
+``nand``             NAND2xp5_ASAP7_75t_R        high
+``nor_fast``         NOR2x1_ASAP7_75t_L          low    the second most common function, OR2 with an
+``nor``              NOR2xp67_ASAP7_75t_R        low    inverter
+``and_or_fast``      AO21x1_ASAP7_75t_L          low    the most common function, an enable or a set
+                                                        term added to a next-state equation
+``or_and_fast``      OA21x2_ASAP7_75t_L          low    the third most common, a clear term added
+``and_or_wide``      AO22x1_ASAP7_75t_R          low    a two-way select, such as a new field's source
+``exclusive_or``     XOR2xp5_ASAP7_75t_R         low    a compare or a toggle, XNOR2 with an inverter
+``buffer_fast``      BUFx4_ASAP7_75t_L           low    a long new wire, or a hold delay
+``flop_core``        SDFHx1_ASAP7_75t_L          low    a new ``core_clk`` register bit
+``flop_axi``         SDFHx1_ASAP7_75t_L          low    a new ``axi_aclk`` register bit, in the
+                                                        configuration unit's groups only
+===================  ==========================  =====  ================================================
+
+A metal-only change can't alter a spare's threshold or drive, so both are chosen for the change
+that the spare will serve. A fix on a path of the 1,100 MHz revision needs the design's own speed,
+so one cell of each of the common functions (inverter, NAND2, NOR2, AO21, OA21), the buffer and the
+flops are LVT, the flavour that synthesis maps the logic to. A change of function rather than of
+timing more often falls on a path with margin, and a spare that is never used only leaks, so the
+second inverter, NAND2 and NOR2, the AO22 and the exclusive OR are RVT, as are the tie cells, which
+never switch. The flop is the design's own register type, a scan flop.
+
+Every input of a logic spare is tied, to the group's TIEHI for the NAND2 gates and to its TIELO
+for the rest, and every output is open. A spare flop has its data input on the TIELO, its scan
+input and scan enable in its domain's chain, and its clock on an ungated leaf of its domain's
+tree. Logic spares, tie cells and tie nets are ``dont_touch``. Spare flops are not, since the
+tree builder must connect their clock pins, but no repair of the flow resizes them, because every
+scan flop is ``dont_use`` there. Each spare cell carries a property in the database that records
+its group, kind, master and role, and every later stage finds the spares from it. Repair buffers
+may still go on a spare flop's scan and scan-enable nets, which belong to the chain.
+
+Groups stand on a lattice of diamonds, which reaches every point within 16 um (Manhattan) of a
+group with half the groups that a square grid needs. The lattice is denser over the control units
+(11 um), whose boxes are found from their registers after global placement. A group may not stand
+on a macro or its 2 um halo, in the keep-out with its 2 um margin, or within 4 um of either end of
+a channel between macros, so that it adds no cells where the routes crowd. Channels themselves
+may hold groups, because their registers would otherwise be out of reach. A register that is
+still more than 16 um from a group with a flop of its own clock gets a group beside it, at the
+middle of its unreached neighbours. The 4 um between that reach and the target of 20 um allow for
+legalization, the tree and the passes.
+
+The configuration unit's groups stand in one row across the crossing registers' box and carry
+one flop of each clock, and these flops are members of the box's placement region. The likeliest
+late change there is a new configuration field, which makes a spare flop a crossing register, and
+a metal-only change can't add a delay cell to its clock leaf. The tree's balance and trim and the
+skew script therefore take these eight flops as crossing registers. They are trimmed like the
+others, but the latest arrival that the rest are balanced to is taken from the registers in use.
+Every other ``axi_aclk`` register sits in the same box under the north edge, so no spare flop of
+that clock stands elsewhere, and the ``axi_aclk`` tree does not grow.
+
+A metal-only change disconnects the spare's inputs from the tie net, connects them and its output
+to the logic, and routes those nets again. It is judged by the sign-off command's ``[frozen]``
+table with ``base_layers`` kept, so every cell, filler included, must stay where it is.
+
+=====================================  ==============================
+figure, placed base (run r19)          value
+=====================================  ==============================
+groups                                 82, 4 of them in the crossing box
+cells                                  1,152, of which 86 flops and 164 ties
+area                                   119.8 um2
+=====================================  ==============================

@@ -12,6 +12,26 @@ Three kinds of pass change a routed database here, each a script with its own st
 ``make final`` runs the first two after the base's detailed route, and ``make eco-revision`` the
 third. No pass synthesizes, places or routes the block anew.
 
+Spare cells in the passes
+-------------------------
+
+From release 1.4 the base carries spare groups, inserted at placement for later metal-only
+changes (Viewport Splitter Specification, floorplan). No pass may resize, swap, buffer, move or
+remove a spare or its tie cells, and a ``dont_touch`` flag alone does not hold them: a spare has no
+timed path, so a pass that judges cells by slack would take it first. Each pass therefore finds the
+spares from the property that the insertion wrote on every spare cell, whatever their names or
+flags by then, and leaves them out:
+
+- the functional pass's patch neither reuses a net that a spare drives (a tie net has the signature
+  of a constant) nor removes a spare as an unloaded gate (``--keep``, listed from the record by
+  eco/start_netlist.tcl), and the pass restores every cell's ``dont_touch`` after its repair as it
+  found it, where it cleared it on every cell before release 1.4;
+- the threshold repair and the revision's pass (eco/setup_vt.tcl) and both steps of the power
+  recovery pass leave out every recorded spare, and report the count.
+
+``make report-spares`` checks every spare of each final layout against the insertion record and
+against the pass's start (the routed base for the base, the base's final layout for the revision).
+
 The functional pass
 -------------------
 
@@ -175,6 +195,43 @@ session with its own stage database. The revision's pass then runs on the recove
 6. Vt step (``5_6_power_vt``), on the size step's extraction. Each LVT cell may take its RVT twin,
    and each SLVT cell its RVT or else its LVT twin, registers included; a twin must have the same
    footprint and pin shapes, so no net or wire changes.
+
+Release 1.4 changes the pass in three places, each measured on release 1.3's databases (the Vt
+step run again from r18's size step, and the revision's pass on each result) before the build.
+
+- Slew undos per net. r18's Vt step gave back 508 changes for slew, but they were 17 drivers and
+  the loads on their nets, given back because the driver had already gone back for another pin of
+  the same net. A load can't mend a slew, since an RVT load has the smaller input capacitance. A
+  violating net now gives back its changed driver first, then the changed drivers of that driver's
+  inputs, and its loads only when nothing else is left. On r18's start this alone took the base's
+  leakage from 395.38 to 388.82 uW at SS, with 19 changes undone for slew.
+- Lower tiers in the Vt step. An LVT cell given back in a tier tries its RVT twin again at the lower
+  tiers (r18 gave back 10,615 changes in its tiers). The size step keeps one try per option, since
+  every extra change there adds nets to its route. A path under the band that has no change on it
+  and has lost slack since the start gives back the changes one cell further back. With both, the
+  base leaked 376.66 uW (47.8% of release 1.2's) and the revision 383.60 uW (48.4%), against
+  targets of 394.34 and 396.24 uW, and the revision's pass took 131 swaps in place of 105. The bands
+  are release 1.3's.
+- Cells near the crossing registers' clock nets. In r18 the skew between the trees rose from 27.1
+  to 28.1 ps at SS through the size step (the release's 26.0 ps was release 1.2's figure). Its
+  route remade the pin connections of 36 clock nets above the crossing registers' leaves (22 in the
+  ``axi_aclk`` tree, worth 0.63 ps) and changed the coupling of 92 others (0.38 ps); only four of
+  the 59 leaf nets were routed again, and the RVT crossing registers of the Vt step moved their
+  arrivals by 0.03 to 0.23 ps, toward the other clock. The size step now keeps out every cell on a
+  net within 1 um of a clock net between a crossing register and its clock port
+  (eco/power_clock_guard.tcl, found on the routed wires): every net that r18's route moved lay
+  within 1 um of a rerouted one. On r18's start this kept 17,194 cells and 471 of the 779 resizes
+  out of the step, about 7.5 uW of its leakage gain.
+
+The 12 slew violations that the pass's own timing found after r18's size step and not after its
+Vt step were all inputs on one net, ``net3705``, on which ``place3706`` drives 43 NOR2x1 inputs
+(49.5 fF) and which the size step had taken from BUFx6f to BUFx2. The size step judged that change
+on the old extraction, where the worst input read 316.2 ps against the kit's limit of 320 ps. Its
+route changed the net's wiring (7.75 fF of wire in place of 7.67 fF), and the worst input then read
+321.9 ps. The Vt step gave 40 of the 43 loads their RVT twins, whose input capacitance is 0.03 fF
+lower each (1.2 fF in all), which took the worst input to 311.1 ps on the same extraction and on the
+final one. No change was undone for them, and the BUFx2 stayed. The size step's electrical check
+keeps no margin for its own route, which is listed as open.
 
 Buffers are made smaller but none is taken out: OpenROAD's ``remove_buffers`` joins two nets, and
 the pass can neither judge a removal before it is made nor undo one in its timing loop.
