@@ -341,7 +341,8 @@ signoff-update:
 # The standard cells' power of both revisions at the slow corner (0.63 V, 100 C): the sign-off command's
 # power check alone, on configurations of their own whose power corner is the slow one, and the
 # power tables of those runs and of make signoff's runs (typical corner) split by threshold flavour
-# and by unit (scripts/power_split.py); into reports/power_*.txt of each build folder
+# and by unit (scripts/power_split.py), with the spares, as the functional pass listed them from
+# the insertion record, apart; into reports/power_*.txt of each build folder
 .PHONY: power-report slack-histograms
 power-report:
 	status=0; \
@@ -351,8 +352,10 @@ power-report:
 	    > $$build/logs/signoff_power_ss.log 2>&1 || status=1; \
 	  tail -n 1 $$build/logs/signoff_power_ss.log; \
 	  $(PYTHON_EXE) scripts/power_split.py --instances $$build/signoff-power-ss/power/instances.tsv --netlist $$build/6_final.v \
+	    --spares $(BUILD)/eco/spares.txt \
 	    --title "$$name, SS 0.63 V 100 C, sign-off power check of signoff/$$name-power-ss.toml" > $$build/reports/power_ss.txt || status=1; \
 	  $(PYTHON_EXE) scripts/power_split.py --instances build/signoff/$$name/power/instances.tsv --netlist $$build/6_final.v \
+	    --spares $(BUILD)/eco/spares.txt \
 	    --title "$$name, TT 0.7 V 25 C, sign-off power check of signoff/$$name.toml" > $$build/reports/power_tt.txt || status=1; \
 	done; \
 	exit $$status

@@ -119,9 +119,21 @@ def main():
     parser.add_argument("--title", default="", help="a line that names the run and corner")
     parser.add_argument("--kept", default=None,
                         help="instances that the power recovery pass keeps out, with their kind (scripts/kept_out_list.tcl)")
+    parser.add_argument("--spares", default=None,
+                        help="the spare cells, one a line (eco/start_netlist.tcl), reported apart from the rest")
     args = parser.parse_args()
 
     insts, ports_in, ports_out = read_netlist(args.netlist)
+    spares = set()
+    if args.spares:
+        spares = {line.strip().replace("\\", "") for line in open(args.spares) if line.strip()}
+        if not spares:
+            sys.exit(f"power_split: no spare in {args.spares}")
+        missing = sorted(spares - set(insts))
+        if missing:
+            sys.exit(f"power_split: {len(missing)} spares are not in the netlist, first {missing[:3]}")
+    by_spare = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    spares_seen = 0
     kept = {}
     if args.kept:
         for number, line in enumerate(open(args.kept), start=1):
@@ -157,6 +169,13 @@ def main():
             else:
                 unit = label.get(name, "unconnected")
             flavour_key = "fill and taps" if unit == "fill and taps" else FLAVOUR_NAME[flavour.group(1)]
+            if name in spares:
+                spares_seen += 1
+                row = by_spare[FLAVOUR_NAME[flavour.group(1)]]
+                row[0] += 1
+                for i in range(4):
+                    row[i + 1] += values[i]
+                continue
             if args.kept and unit != "fill and taps":
                 kept_key = kept.get(name, "candidate") + " " + FLAVOUR_NAME[flavour.group(1)]
                 row = by_kept[kept_key]
@@ -181,15 +200,24 @@ def main():
         count, internal, switching, leakage, power = total
         print(f"{'all':<16} {count:7d} {internal * 1e6:12.1f} {switching * 1e6:13.1f} {leakage * 1e6:11.2f} {power * 1e6:10.1f} {100.0:7.1f}")
 
+    if spares_seen != len(spares):
+        sys.exit(f"power_split: {len(spares) - spares_seen} of {len(spares)} spares have no row in {args.instances}")
+
     if args.title:
         print(f"# {args.title}")
     print("# standard cells only (macros left out); leak % is the row's share of the cells' leakage")
+    if args.spares:
+        print("# spare cells are left out of every table but the last")
     table("flavour", by_flavour)
     print()
     table("unit", by_unit)
     if args.kept:
         print()
         table("pass's share", by_kept)
+    if args.spares:
+        print()
+        total[:] = [sum(row[i] for row in by_spare.values()) for i in range(5)]
+        table("spares", by_spare)
 
 
 if __name__ == "__main__":

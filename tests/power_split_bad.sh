@@ -15,6 +15,17 @@ python3 scripts/power_split.py --instances $work/good.tsv --netlist $netlist > $
   && grep -q -E '^lanes\[0\] +2 ' $work/good.log && grep -q -E '^binner +1 ' $work/good.log \
   || { echo "FAIL good: the table was not split by unit"; cat $work/good.log; exit 1; }
 echo "ok   good: the inverter that feeds lanes[0]'s register counts to lanes[0] (2 cells), binner keeps its register"
+echo "_1_" > $work/spares.txt
+python3 scripts/power_split.py --instances $work/good.tsv --netlist $netlist --spares $work/spares.txt > $work/spares.log 2>&1 \
+  && grep -q -E '^lanes\[0\] +1 ' $work/spares.log && grep -A2 -E '^spares ' $work/spares.log | grep -q -E '^LVT +1 ' \
+  || { echo "FAIL spares: the spare was not split off"; cat $work/spares.log; exit 1; }
+echo "ok   spares: the inverter listed as a spare leaves lanes[0] and stands in the spares table"
+echo "_7_" > $work/spares_missing.txt
+if python3 scripts/power_split.py --instances $work/good.tsv --netlist $netlist --spares $work/spares_missing.txt > $work/spares_missing.log 2>&1; then
+  echo "FAIL spares_missing: the script passed"; exit 1
+fi
+grep -q "spares are not in the netlist" $work/spares_missing.log || { echo "FAIL spares_missing: wrong failure"; cat $work/spares_missing.log; exit 1; }
+echo "ok   spares_missing: $(cat $work/spares_missing.log)"
 status=0
 check() {
   name=$1; pattern=$2; table=$3
