@@ -274,7 +274,8 @@ foreach group $groups {
 
   set tie_nets {}
   foreach level {high low} {
-    dict set tie_nets $level [odb::dbNet_create $block ${prefix}_tie_$level]
+    # a net may not share its name with a cell, or the netlist doesn't compile
+    dict set tie_nets $level [odb::dbNet_create $block ${prefix}_$level]
   }
   set cursor_x [expr {$anchor_x - $spare_row_width / 2.0}]
   set row_y [expr {$cy0 + round(($anchor_y - $cy0) / $site_height) * $site_height}]
