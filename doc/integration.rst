@@ -29,6 +29,38 @@ to +11.0 ps at the slow corner (release 1.2: 51 cells, -7.4 to +1.2 ps). No cell
 or resized otherwise, no wire changed, and hold is as in the base. The record of the pass is kept
 with the ECO scripts and in the run records.
 
+Changes for the SoC in release 1.4
+==================================
+
+Release 1.4 carries spare cells for a change after tapeout on new metal masks alone (Viewport
+Splitter Specification, floorplan, spare cells). Function, ports, pins, the ID and the clocks are
+as in release 1.3. The placement was built again with the spares in it, and every later stage with
+it, so the abstract's obstructions, the timing models and the power change; the figures below are
+those of the trial build, run r19, and the release build replaces them.
+
+=====================================  ====================================================
+spare cells, each revision             r19
+=====================================  ====================================================
+groups                                 82, four of them in the configuration unit
+cells                                  1,152: 902 logic cells, 164 ties, 86 scan flops
+                                       (82 on ``core_clk``, 4 on ``axi_aclk``)
+kinds                                  11 logic cells a group: INV (LVT, RVT), NAND2 (LVT,
+                                       RVT), NOR2 (LVT, RVT), AO21, OA21 and BUFx4 (LVT),
+                                       AO22 and XOR2 (RVT)
+area                                   119.8 um2, 1.6% of the other cells' area
+leakage at SS 100 C, workload          8.66 uW (0.89 uW at TT); 100.5 uW in all at SS,
+                                       the flops' clock pins
+=====================================  ====================================================
+
+In r19 the standard cells other than the spares leaked 375.2 uW in the base and 379.0 uW in the
+revision at SS 100 C (release 1.3: 395.4 and 401.5 uW), and drew 15.27 and 15.74 mW in all at TT.
+The block's power at TT was 71.66 and 73.20 mW (release 1.3: 71.18 and 72.72 mW).
+
+A spare flop is an ordinary member of its domain's scan chain, so each chain carries about nine
+flops more than in release 1.3 (Scan, below). The spares' outputs are open and their inputs
+tied, so the logic spares draw leakage only, and the spare flops the power of their clock pins as
+well. The timing models and the abstract of release 1.4 have not yet been written.
+
 Changes for the SoC in release 1.3
 ==================================
 
@@ -224,9 +256,12 @@ The block has ten scan chains, each from ``scan_in[n]`` to ``scan_out[n]``.
 =====  ============  ==================
 chain  clock         flops
 =====  ============  ==================
-0-8    ``core_clk``  about 768 each
-9      ``axi_aclk``  about 350
+0-8    ``core_clk``  about 777 each
+9      ``axi_aclk``  356
 =====  ============  ==================
+
+From release 1.4 the chains include the spare flops (82 on ``core_clk``, 4 on ``axi_aclk``), whose
+data inputs are tied low, so a spare flop shifts like every other flop and captures 0.
 
 The scan flops have an inverted output only, so the data is inverted at every flop along a
 chain, and the test patterns must allow for it. The clock gates are enabled by ``scan_enable``,

@@ -27,6 +27,7 @@ r15   ead7f37    functional pass, trials   +21.6  0      +7.1    0         255  
 r16   c37a9ed    release 1.2, both revs.   +21.1  0      +5.8    0         0      7,378
 r17   5d3c92f    r16 measured, trials      +21.1  0      +5.8    0         0      7,378
 r18   b5c89b8    release 1.3, both revs.   +21.1  0      +10.6   0         0      7,294
+r19   d0ae57f    release 1.4 trial, both   +25.0  0      +9.6    0         0      7,488
 ====  =========  ========================  =====  =====  ======  ========  =====  ==============
 
 r02's hold figure is with ideal clocks, before the tree; the tree stage repairs it. r03's DRC
@@ -68,3 +69,9 @@ power recovery pass and the revision's pass, with both configurations at SIGNOFF
 ``signoff run --release`` on both (r18 record, which gives the commits of each step; b5c89b8
 built the passes). The revision's setup at 909 ps is +11.0 ps. ``layout.png`` is r18's final
 base layout.
+r19 is release 1.4's trial build, with spare groups in the base's placement and every stage after
+placement built again (r19 record, with ``r19_spares.png``, the final base with the spare groups in
+orange). Its layouts had tie nets named as their tie cells, which stopped the frozen check and the
+scan shift; its figures are the sign-off command's on copies with those nets renamed, where both
+configurations passed every check but ``record`` (and the revision's area goal, counted against
+release 1.3's base). Its cell area includes the spares' 119.8 um2.

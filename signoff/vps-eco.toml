@@ -26,16 +26,16 @@ layers = ["M8", "M9"]
 figure = "period_ns"
 max = 0.909
 
-# change budget against the recovered base's own figures (release 1.3, the sign-off command's
-# placement check on the base): 51,377 standard cells, 7,293.5138 um2 of cell area
+# change budget against the base's own figures (release 1.4's trial build r19, the sign-off command's
+# placement check on the base, spares included): 52,757 standard cells, 7,487.6465 um2 of cell area
 [[goal]]
 figure = "eco_touched_pct"
-value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 51377"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 52757"
 max = 5.0
 
 [[goal]]
 figure = "eco_area_added_pct"
-value = "100.0 * (cell_area_um2 - 7293.5138) / 7293.5138"
+value = "100.0 * (cell_area_um2 - 7487.6465) / 7487.6465"
 max = 2.0
 
 [[mode]]
