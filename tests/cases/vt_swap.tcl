@@ -5,7 +5,8 @@ set index 0
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} fast_name]} {
+  # spares are dont_touch, and the database refuses a new master for them
+  if {[$inst isDoNotTouch] || ![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} fast_name]} {
     continue
   }
   set fast [$db findMaster $fast_name]
