@@ -213,6 +213,33 @@ power stays 4.1% and 4.0% under it. The spares leak 8.66 uW at SS (8.20 uW of it
 and draw 100.5 uW in all, almost all of it the two flops' clock pins, and 0.89 and 113.1 uW at
 TT.
 
+Views
+-----
+
+``make views`` ran on the renamed copies, with their netlists written again from the databases and
+their parasitics extracted again (the final stage's netlist and extraction carry the old names).
+Both revisions' views were read back, their abstracts routed in the test die and their models
+compared with the netlists (``views_check: PASS``, ``soc_route: PASS``, ``model compare: PASS``
+at the slow, typical and fast corners). ``make views-diff`` against release 1.3's views found both abstracts equal
+(1,163 pins, 1,175 pin rectangles). The timing models moved, since every stage
+after placement changed; at SS, late models, in ps:
+
+=========================  =====  =============  ============  ==========================
+port group and arc         arcs   largest        mean change   port of the largest
+                                  change
+=========================  =====  =============  ============  ==========================
+``primitive_*`` setup      610    87.4           -1.6          ``primitive_data[192]``
+``primitive_*`` hold       610    83.5           +0.6          ``primitive_data[192]``
+``primitive_ready`` c2o    2      51.4           -50.7
+``axi_*`` c2o              82     49.0           -1.2          ``axi_arready``
+``scan_*`` setup, hold,    20     42.0, 48.3,    -4.6, +3.0,
+c2o                               48.4           -4.7
+``copy0_data`` c2o         640    33.8           +9.2          ``copy0_data[97]``
+``core_rst_n`` setup,      2      25.2, 25.7     +24.4, -23.7
+hold
+every other group                 25.3 at most
+=========================  =====  =============  ============  ==========================
+
 Open after r19
 --------------
 
@@ -220,4 +247,5 @@ Open after r19
   (52,757), cell area (7,487.6465 um2) and removed cells (158, as listed in ``signoff/vps.toml``).
 - The functional route's DRT-1231 at a pin that the selection did not find (above).
 - The static drop's rise at the crossing box's south edge.
-- ``make views`` and ``make views-diff`` against release 1.3 were not run on r19.
+- The timing models' changes against release 1.3 (above) are to be given again for the release
+  build's views, with what they mean for the SoC's budgets.
