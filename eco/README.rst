@@ -223,6 +223,12 @@ step run again from r18's size step, and the revision's pass on each result) bef
   within 1 um of a rerouted one. On r18's start this kept 17,194 cells and 471 of the 779 resizes
   out of the step, about 7.5 uW of its leakage gain.
 
+In release 1.4's trial build (r19 record) the size step kept 17,581 more cells out for the clock
+guard and resized 280, its route took one round, the Vt step moved 29,371 cells to slower twins
+with 6 drivers given back for slew and 1,942 cells retaken at lower tiers, and the skew between the
+trees moved by 0.1 ps through the pass. The standard cells other than the spares then leaked
+375.2 uW (base) and 379.0 uW (revision) at SS, and the revision's pass took 85 swaps.
+
 The 12 slew violations that the pass's own timing found after r18's size step and not after its
 Vt step were all inputs on one net, ``net3705``, on which ``place3706`` drives 43 NOR2x1 inputs
 (49.5 fF) and which the size step had taken from BUFx6f to BUFx2. The size step judged that change
