@@ -145,7 +145,9 @@ and the scan shift's netlist did not compile, for the same cause. The insertion 
 tie nets after its tie cells (``spare_000_tie_high``), which Verilog does not allow. From debad89 the
 nets are ``spare_000_high`` and ``spare_000_low``. That change reaches the placement stage, so every
 stage from placement on must be built again; the renamed copies were judged meanwhile, and a
-rebuild from placement at debad89 gave the same placement, tree and global route reports as r19's.
+rebuild from placement at debad89 in a build folder of its own gave the same placement, tree,
+global route and routed base reports as r19's and the same functional patch (353 cells added, the
+same 158 removed); it had reached the functional pass's route when this record was written.
 
 On the renamed copies, with the configurations of debad89 (the revision's change budget still
 counted against release 1.3's base):
