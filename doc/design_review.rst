@@ -330,7 +330,7 @@ checked for their risks. Each row names the test or run that covers it.
      - high
      - The cone is mapped again for delay, its cells sized, and the slowed paths repaired by
        threshold swaps to 21.0 ps.
-     - slack in r16 (+21.1 ps at SS)
+     - slack in r16 (+21.1 ps at SS, an estimate at the memories' pins)
    * - 26
      - The route of the touched nets, with every other net held, broke corner and end-of-line
        spacing against the held nets' routing patches, which the held copy left out (407 faults

@@ -25,9 +25,10 @@ revision      ``core_clk``  made by
 The 1,100 MHz revision exists because the LPDDR5X-8800 parts that ship with its stepping need
 the faster clock. In release 1.3 its pass swapped 105 cells on the slowest paths for faster
 twins of the same footprint (LVT for SLVT, or RVT for LVT), which took setup at 909 ps from -7.4 ps
-to +11.0 ps at the slow corner (release 1.2: 51 cells, -7.4 to +1.2 ps). No cell was added, moved
-or resized otherwise, no wire changed, and hold is as in the base. The record of the pass is kept
-with the ECO scripts and in the run records.
+to +11.0 ps at the slow corner (release 1.2: 51 cells, -7.4 to +1.2 ps), an estimate at the
+memories' pins (Timing models). No cell was added, moved or resized otherwise, no wire changed,
+and hold is as in the base. The record of the pass is kept with the ECO scripts and in the run
+records.
 
 Changes for the SoC in release 1.4
 ==================================
@@ -92,7 +93,7 @@ is unchanged. The input budgets under Port timing are
 unchanged, and the block meets them.
 
 The block's power changed as under Power below. Hold inside the block rose from +5.8 to +10.6 ps at
-the fast corner.
+the fast corner, an estimate at the memories' pins (Timing models).
 
 Changes for the SoC in release 1.2
 ==================================
@@ -416,11 +417,13 @@ for the late and the second for the early analysis of the corner (``read_liberty
 typical ones TT and the fast ones FF.
 
 Each model is written in a session of its own with only its corner's cell views loaded. The
-memories have a typical view only, which serves all three corners. The early model shifts each
-output's table by the netlist's earliest less latest arrival at the load of the constraints. Both
-arrivals end in the port's one driver, so the shift holds at other loads up to that driver's
-dependence on its input slew. The models are written without the input driving cell of the
-constraints, so that the SoC's own driver is not counted twice.
+memories have a typical view only, which serves all three corners. The block's constraints
+derate the memories' delay arcs by 10% but not their flat 50 ps setup and hold checks, so the
+block's own setup and hold figures are estimates at the memories' pins. The early model shifts
+each output's table by the netlist's earliest less latest arrival at the load of the
+constraints. Both arrivals end in the port's one driver, so the shift holds at other loads up to
+that driver's dependence on its input slew. The models are written without the input driving
+cell of the constraints, so that the SoC's own driver is not counted twice.
 
 The models carry no derates, and the SoC applies its own OCV to their arcs. The table gives what
 the block's own 5% on cells and nets makes of its worst port arcs at SS in the base, in ps.
@@ -467,7 +470,8 @@ of hold (``axi_awaddr[9]``) and -32.7 ps of earliest clock-to-output (``scan_out
 models with one arc changed or left out.
 
 For hold inside the block with the SoC's clock tree, flat timing with the netlist and its
-parasitics is the reference, because the block's sign-off leaves 10.6 ps of hold at FF.
+parasitics is the reference, because the block's sign-off leaves 10.6 ps of hold at FF, an
+estimate at the memories' pins.
 
 Parasitics
 ----------

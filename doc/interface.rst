@@ -69,8 +69,8 @@ A primitive is transferred at a rising ``core_clk`` edge when ``primitive_valid`
 ``primitive_ready`` are both high in the cycle before it. That cycle is cycle 0 of the latency
 count. ``primitive_ready`` is driven from registers and never depends on ``primitive_valid``. It
 is low while the core ports are closed by a reset, while a commit is pending, and while the
-input stage is full or has no record left for another primitive. The block places no other rule
-on the sender.
+input stage is full or has no record left for another primitive, and high otherwise. The block
+places no other rule on the sender.
 
 Primitive format
 ----------------
@@ -162,8 +162,8 @@ The registers are 32-bit words at byte offsets that are multiples of 4, and addr
 are ignored. The slave behaves as follows.
 
 * ``axi_awready`` and ``axi_wready`` come from one register and rise together, for one cycle,
-  in the cycle after an edge that sees ``axi_awvalid`` and ``axi_wvalid`` both high while no
-  write response is pending. The write is taken at the next edge, so the address and the data
+  in the cycle after an edge that sees ``axi_awvalid`` and ``axi_wvalid`` both high while
+  ``axi_bvalid`` is low. The write is taken at the next edge, so the address and the data
   are always taken together, and the master must hold both valid signals until then, as AXI
   requires.
 * The write response follows with ``axi_bvalid`` in the cycle after the write is taken and is
@@ -334,7 +334,8 @@ Resets
 
 Each reset closes its domain's ports from the cycle after the first edge that samples it low.
 The ports open again in the cycle after the second edge that samples it high, and a transfer
-offered earlier is taken then. While the core ports are closed, ``primitive_ready``,
+offered earlier is taken then, except an AXI write, which is taken one ``axi_aclk`` cycle later,
+at the end of the second open cycle. While the core ports are closed, ``primitive_ready``,
 ``copy0_valid`` and ``copy1_valid`` are low and credit pulses are ignored. While the AXI ports
 are closed, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid``
 are low. The minimum length of each reset is one rising edge of its own clock. The sequence
@@ -390,6 +391,8 @@ samples ``axi_aresetn`` low                                 response. Its ``CRED
                                                             value.
 transfer offered in the first cycle after a reset ends      Taken when the ports open, in the cycle after
                                                             the second edge that samples the reset high.
+                                                            An AXI write is taken one ``axi_aclk`` cycle
+                                                            later, at the end of the second open cycle.
 core reset during a commit, before an AXI edge has seen     The active set returns to its reset value, and
 the acknowledge at or before the edge that resets the core  the core makes the commit again after the reset,
 logic                                                       with ``primitive_ready`` low until then. This

@@ -267,7 +267,7 @@ Pipeline and latency
 
 Cycle 0 is the core cycle in which ``primitive_valid`` and ``primitive_ready`` are both high.
 The latency of a primitive is the number of the cycle in which ``copyN_valid`` is high for its
-first copy. Without contention the pipeline as built runs as follows.
+first copy. Without contention the pipeline runs as follows, with either value of ``LANES``.
 
 =====  ====================================================================================
 cycle  stage
@@ -305,9 +305,9 @@ Input stage
 -----------
 
 The input stage is a register slice with a skid entry and can accept one primitive every
-cycle. ``primitive_ready`` is high only when the core ports are open, no commit is pending, the
+cycle. ``primitive_ready`` is high when the core ports are open, no commit is pending, the
 skid entry is free and the free records outnumber the primitives already held in the input and
-binner stages. It is computed from registered state only and never depends on
+binner stages, and low otherwise. It is computed from registered state only and never depends on
 ``primitive_valid``, so every accepted primitive is sure to find a free record.
 
 Binner
@@ -465,7 +465,9 @@ in the AXI domain, and the core answers with an acknowledge once the new set is 
 below are ``core_clk`` edges counted from the ``axi_aclk`` edge E that takes the CONTROL write,
 so E + 2, E + 4 and so on are also ``axi_aclk`` edges. I is the first core edge at which the
 commit control finds the pipeline empty, with no primitive in the input and binner stages, no
-live record, and no copy in a store read, a lane or an output register.
+live record, and no copy in a store read, a lane or an output register. A dropped primitive
+counts until the end of the cycle after its binner cycle, so I is at least three core edges after
+the edge that accepts it.
 
 ====  ===============================  ============================================================
 step  edge                             event
@@ -535,7 +537,10 @@ A longer reset keeps the port register low for as many edges as the pin is sampl
 logic register follows one edge later. In general the ports close after E0 and open after
 Er + 1, where Er is the first edge that samples the pin high and Er + 1 is the last edge at
 which the logic is reset. A transfer offered in the first cycle after release is taken once the
-ports open. The AXI domain behaves the same way in ``axi_aclk`` edges.
+ports open. The AXI domain behaves the same way in ``axi_aclk`` edges, except that a write
+offered then is taken one ``axi_aclk`` cycle later, at the end of the second open cycle, because
+the write's ready register is reset at Er + 1 and rises only after the next edge has seen both
+valid signals.
 
 The minimum length is one rising edge of the domain's own clock. ``core_rst_n`` must be low at
 one ``core_clk`` edge and ``axi_aresetn`` low at one ``axi_aclk`` edge. One edge is enough.

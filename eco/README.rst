@@ -12,6 +12,10 @@ Three kinds of pass change a routed database here, each a script with its own st
 ``make final`` runs the first two after the base's detailed route, and ``make eco-revision`` the
 third. No pass synthesizes, places or routes the block anew.
 
+The setup and hold figures below are estimates at the memories' pins, because the memories'
+typical view serves every corner and the constraints do not derate its setup and hold checks
+(Integration Notes, Timing models).
+
 Spare cells in the passes
 -------------------------
 

@@ -30,6 +30,9 @@ r18   b5c89b8    release 1.3, both revs.   +21.1  0      +10.6   0         0    
 r19   d0ae57f    release 1.4 trial, both   +25.0  0      +9.6    0         0      7,488
 ====  =========  ========================  =====  =====  ======  ========  =====  ==============
 
+Every setup and hold figure in the table and the records is an estimate at the memories' pins,
+whose typical view's setup and hold checks the constraints do not derate (Integration Notes,
+Timing models).
 r02's hold figure is with ideal clocks, before the tree; the tree stage repairs it. r03's DRC
 column is the router's count; the sign-off deck found 51 markers in two rules (r03 record).
 r04's figures are the sign-off command's on the layout that the final stage wrote from the
